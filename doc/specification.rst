@@ -1,0 +1,819 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  -  Delavan-DUC block specification
+.. ----------------------------------------------------------------------------
+
+=========================
+Delavan-DUC specification
+=========================
+
+1 Design
+========
+
+The Delavan-DUC (``delavan_duc``) is an eight-carrier TDD digital upconverter
+for a spectrum-sharing NR radio unit. Four baseband lanes bring 16+16-bit IQ
+samples for two carriers each. Each carrier is scaled by its gain and its
+ramp, interpolated by 8 or 16 to 245.76 Msps, shifted by its NCO and added to
+the other carrier of its antenna. The four antenna sums leave on one 128-bit
+output. A radio SoC carries two blocks, each feeding four antennas.
+
+The block is implemented flat in ASAP7 and runs at 1105.92 MHz (9 x 122.88
+MHz), constrained at 904 ps at SS, 0.63 V, 100 C. It has about 50,000 placed
+cells and 19 SRAM macros. Data flows from the west edge to the east edge, and
+the registers are reached over AHB-Lite on the north edge.
+
+The one sizing parameter is ``MAC_COUNT``, the number of multiply-accumulate
+units of the channel-filter engine. Its accepted range is 9 to 16 and its
+default is 12. Section 17 records how its value was chosen.
+
+1.1 Rates
+---------
+
+All rates derive from the core clock. The table gives the ones that
+verification needs.
+
+============================  ==================  ===========================
+Quantity                      Value               In core cycles
+============================  ==================  ===========================
+Core clock                    1105.92 MHz         1
+Lane word rate                92.16 Mwords/s      1 word per 12 cycles
+Basic frame (3 lane words)    30.72 kHz x 1000    36 cycles
+Carrier input, ratio 8        30.72 Msps          1 sample per 36 cycles
+Carrier input, ratio 16       15.36 Msps          1 sample per 72 cycles
+Channel-filter output         61.44 Msps          2 samples per 36 cycles
+Halfband 1 output             122.88 Msps         4 samples per 36 cycles
+Antenna output                245.76 Msps         2 valid cycles in 9
+============================  ==================  ===========================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has six clocks. Each clock has its own reset and its own domain.
+
+===============  ================  ===================  ==============  ====================================
+Clock            Frequency         Uncertainty          Reset           Domain
+===============  ================  ===================  ==============  ====================================
+``core_clk``     1105.92 MHz       27 ps setup, 8 ps    ``core_rst_n``  everything between the buffers and
+                 (904 ps)          hold                                 the output, registers, ramp writes
+``lane_clk0-3``  92.16 MHz         300 ps               ``lane_rst_n0``  write side of each lane's elastic
+                 (10.85 ns)                             to ``_n3``      buffer
+``hclk``         250 MHz (4 ns)    120 ps               ``hresetn``     AHB slave, bridge hclk half,
+                                                                        profile and coefficient writes
+===============  ================  ===================  ==============  ====================================
+
+The lane clocks are frequency-locked to the core through SyncE, so exactly 12
+core cycles pass for each lane word on average. Their phase is unknown and
+wanders, so they are asynchronous to the core and to each other. ``hclk`` is
+asynchronous to every other clock.
+
+2.2 Resets
+----------
+
+``core_rst_n`` and the lane resets are asserted asynchronously and released
+through a two-stage reset synchronizer in their own domain. ``hresetn`` is
+released on an ``hclk`` edge, as AHB-Lite specifies. It is timed as an AHB
+input and used directly as the synchronous reset of the ``hclk`` domain, so
+the slave accepts a transfer in the first cycle after it. Every other register
+has a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+
+The SRAM write staging registers (address, data, mask and bank select) have
+no reset. Only their write enables are reset. A reset asserted close to a
+clock edge then lets an interrupted write reach its own word or no word,
+never another word.
+
+The table gives what a reset of one domain alone does, and its minimum
+length. Each minimum covers the reset synchronizer, the synchronous clear of
+the domain and the crossing that tells the other domains.
+
+===============  =================================================  ====================
+Reset            Effect of this reset alone                         Minimum low time
+===============  =================================================  ====================
+``core_rst_n``   Clears the data path, the release, the registers   20 ns (23 core
+                 and the core half of the bridge. Running stops.    cycles, 5 hclk
+                 A bridged access in progress or started during     cycles)
+                 the reset ends with ERROR. Lanes keep writing and
+                 rejoin at the next armed release.
+``lane_rst_nN``  Clears lane N's writer. Lane N's ready flag        4 lane cycles
+                 falls, the core feeds zero samples and idle        (43.4 ns)
+                 control words for its carriers and sets
+                 ``ERROR.LANE_LOST[N]``. The lane rejoins at the
+                 next armed release after its first marker.
+``hresetn``      Clears the AHB slave, the hclk half of the bridge  4 hclk cycles
+                 and the write staging. The core half of the bridge  (16 ns)
+                 returns to idle. Registers and the data path are
+                 unchanged.
+===============  =================================================  ====================
+
+No port accepts a transfer while the logic behind it is in reset. During
+``hresetn`` the slave drives ``hreadyout`` high and ``hresp`` OKAY and
+ignores its inputs. During a lane reset the lane's words are discarded.
+During ``core_rst_n`` the antenna outputs are low and bridged accesses end
+with ERROR.
+
+2.3 Modes
+---------
+
+The block has two modes. ``func`` is the functional mode. ``shift`` is scan
+shift at 100 MHz on every clock, with ``scan_en`` held at 1. There are 22 scan
+chains (section 15).
+
+3 Lane format
+=============
+
+3.1 Words and basic frames
+--------------------------
+
+Each lane sends one 32-bit word per lane clock with its flag ``lane_ctrl``.
+Three words form a basic frame: a control word, a sample of carrier 2n, and a
+sample of carrier 2n+1, where n is the lane number. A sample word carries I in
+bits 31 to 16 and Q in bits 15 to 0, both in two's complement.
+
+A ratio-8 carrier (30.72 Msps) has a sample in every basic frame. A ratio-16
+carrier (15.36 Msps) has a sample in every even basic frame. The sample
+position of a ratio-16 carrier in an odd basic frame is ignored.
+
+A multiframe starts with an alignment marker in the control position of basic
+frame 0 and lasts ``MULTIFRAME.UNITS`` x 64 basic frames (a multiple of 192
+words). Basic frames are numbered from the alignment marker, so frame parity
+is the same in every multiframe.
+
+3.2 Control words
+-----------------
+
+The control word has the fields below. An alignment marker carries the same
+fields as an ordinary control word, so a slot boundary can fall on basic
+frame 0.
+
+=========  ===========================  ==============================================
+Bits       Field                        Meaning
+=========  ===========================  ==============================================
+31:24      code                         0xBC alignment marker, 0x3C control word
+23:17      reserved                     written as 0, ignored
+16         symbol_start                 the frame's samples start a symbol
+15         boundary                     slot boundary, new profiles below
+14:8       reserved                     written as 0, ignored
+7:4        profile of carrier 2n+1      0 to 15
+3:0        profile of carrier 2n        0 to 15
+=========  ===========================  ==============================================
+
+The deframer applies these rules to every control word.
+
+1. A word in the control position with ``lane_ctrl`` low, or with a code other
+   than 0xBC or 0x3C, is taken as an idle control word (no boundary, no symbol
+   start) and sets ``ERROR.CONTROL[n]``. A sample position with ``lane_ctrl``
+   high sets the same bit, and the word is still used as a sample.
+2. The boundary and symbol-start bits are accepted only in even basic frames.
+   In an odd basic frame they are ignored and set ``ERROR.CONTROL[n]``. A
+   ratio-16 carrier has no sample in an odd frame, so a boundary there could
+   neither start its new profile on a sample nor keep the channel-filter
+   cadence of section 7.
+3. A boundary less than 8 basic frames after the previous accepted boundary of
+   the same lane is ignored and sets ``ERROR.CONTROL[n]``. This keeps at most
+   one profile change of a carrier between the context manager and the NCO.
+
+An accepted boundary applies to the two samples of its own basic frame and to
+every later sample. The basic frame of an alignment marker always starts a
+symbol, whatever its symbol-start bit says.
+
+4 Profiles and memories
+=======================
+
+4.1 Profile word
+----------------
+
+A profile is one 64-bit word. Each carrier has 16 profiles, so a profile bank
+holds 128 words at address ``carrier x 16 + profile``.
+
+=========  ==============  ====================================================
+Bits       Field           Meaning
+=========  ==============  ====================================================
+31:0       nco_frequency   phase increment per 245.76 Msps output sample, of a
+                           full turn times 2^-32
+47:32      gain            unsigned, value gain / 2^14
+48         ratio           0 ratio 8 (30.72 Msps), 1 ratio 16 (15.36 Msps)
+51:49      coef_block      coefficient block, 0 to 5 (section 6.3)
+53:52      ramp_mode       0 keep, 1 ramp up (DL start), 2 ramp down (UL start),
+                           3 keep
+54         context         history context, 0 or 1
+55         prime           start the new context from zero history
+63:56      reserved        stored and read back, no effect
+=========  ==============  ====================================================
+
+4.2 Memories
+------------
+
+The 19 macros are ASAP7 fakeram views behind wrappers. Their Liberty is
+typical only, so sign-off derates them by 10%, and every figure that rests on
+them is an estimate.
+
+============  ======================  =====  ===========  ==========  ====================================
+Role          Macro                   Count  Write clock  Read clock  Word
+============  ======================  =====  ===========  ==========  ====================================
+Profiles      ``fakeregfile_128x64``  2      ``hclk``     core        one profile (section 4.1)
+Coefficients  ``fakeregfile_64x64``   4      ``hclk``     core        4 taps of one phase, equal in all 4
+Histories     ``fakeregfile_128x64``  8      core         core        2 samples, one macro per carrier,
+                                                                      two contexts of 64 words
+Input         ``fakeregfile_64x64``   4      lane N       core        one lane word and its flag
+buffers
+Ramp          ``fakeram7_256x32``     1      core         core        one ramp step
+============  ======================  =====  ===========  ==========  ====================================
+
+Software writes the shadow profile bank and commits it (section 11). The
+banks swap as section 11.2 states. Coefficient writes go to all four
+coefficient macros at once. Software must not rewrite a coefficient block
+that a carrier uses, nor change a ramp step while a ramp runs.
+
+5 Input path
+============
+
+5.1 Lane writer and elastic buffer
+----------------------------------
+
+The lane writer runs on its lane clock and writes every lane word straight
+from the ports into its 64-word input buffer (data in bits 31 to 0, the flag
+in bit 32, bits 63 to 33 zero). It keeps a 7-bit write pointer (6 address
+bits and a wrap bit), passed to the core in Gray code.
+
+After its reset the writer discards words until the first alignment marker,
+which it writes at address 0. From then on it writes every word, and the
+pointer advances by one per word. ``lane_ready`` rises when the first marker
+is written and falls only with the lane reset. A later marker whose address
+is not 0 sets ``ERROR.MARKER_PLACE[n]`` and is written where it falls. The
+writer never realigns.
+
+The core's read pointer crosses to the lane in Gray code, with a level that
+says that the core reads the lane. While it does (section 5.2), a write that
+would leave more than 64 words unread sets ``ERROR.OVERFLOW_UNDERFLOW[n]``.
+The writer reports each error as a change of an event toggle, so its flags
+need no clear from the core.
+
+5.2 Release and reader
+----------------------
+
+Software programs ``LATENCY`` and ``MULTIFRAME`` and sets ``CONTROL.ARM``. The
+next frame strobe releases the readers. The strobe is a one-cycle pulse on
+``frame_strobe``, sampled on ``core_clk``. Let S be the first cycle in which
+the strobe is sampled high. The release delay is
+
+    D = LATENCY - FIXED_DELAY
+
+and lane 0's alignment marker is read in cycle S + D + 3. ``FIXED_DELAY`` is
+a constant of the design (section 8.2). If ``LATENCY`` is below
+``FIXED_DELAY`` the release does not happen, ``ERROR.LATENCY`` is set, and
+the block stays armed.
+
+At the release, every lane whose ``lane_ready`` is set joins. Each reader
+starts at address 0, with the wrap bit of the lane's synchronized write
+pointer, so that the fill level counts from the marker's own pointer. A
+fill level below 64 has no carry into the wrap bit, so this is exact for
+every multiframe length. The fill level of each lane at the release (words
+written and not read) is stored in ``FILL[n]``, so that software can centre
+the release delay. The release must follow the latest lane's marker by at
+least 4 words and precede the earliest overwrite by at least 4 words. The
+64-word buffer holds 694 ns, which leaves more than 500 ns of window around
+40 ns of lane skew.
+
+The readers count core cycles in a basic-frame counter (0 to 35) and a frame
+counter (0 to the multiframe length minus 1). Cycle 0 of frame 0 is the read
+of lane 0's marker. Lane n reads its control word in cycle 3n, its first
+sample in cycle 3n + 12, and its second in cycle 3n + 24 of each basic frame.
+So the carriers' sample reads fall in these cycles:
+
+=========  ===  ===  ===  ===  ===  ===  ===  ===
+Carrier    0    1    2    3    4    5    6    7
+=========  ===  ===  ===  ===  ===  ===  ===  ===
+Read R(c)  12   24   15   27   18   30   21   33
+=========  ===  ===  ===  ===  ===  ===  ===  ===
+
+Each reader checks that it reads a marker (flag set, code 0xBC) in frame 0 of
+every multiframe, and sets ``ERROR.MARKER_MISSING[n]`` otherwise. It also
+checks the synchronized write pointer before each read, and sets
+``ERROR.UNDERFLOW[n]`` when the word to read has not been written.
+
+A lane that has not joined, or whose ``lane_ready`` falls while running, is
+fed as zero samples and idle control words, and its write pointer is
+ignored. A lane that leaves while running sets ``ERROR.LANE_LOST[n]``. It
+rejoins only at the next armed release.
+
+Later strobes are checked against the running multiframe count and do not
+realign. A strobe that does not fall a whole number of multiframes after the
+releasing strobe sets ``ERROR.STROBE``. Setting ``CONTROL.ARM`` while running
+makes the next strobe release again. ``CONTROL.STOP`` stops the readers and
+the output at once.
+
+A release clears the data-path state of every carrier: the fill counts of
+both history contexts, the halfband delay lines, the NCO phase accumulators,
+the ramp positions and the output alignment. The applied profiles stay as
+they were, and the alignment marker of frame 0 normally carries a boundary.
+
+5.3 Deframer and context manager
+--------------------------------
+
+The deframer splits each lane's words into control words and samples
+(section 3). The context manager keeps the applied profile of each carrier.
+When an accepted boundary is read, it reads the new profile of each of the
+lane's two carriers from the active bank and applies it before the first
+sample of that basic frame. Lanes read their control words 3 cycles apart,
+so one read port serves all four lanes.
+
+For each carrier and each basic frame, the context manager passes one entry
+to the gain stage, in the carrier's read cycle R(c). The entry is either a
+new sample (ratio 8, or ratio 16 in an even frame) or a second-half entry
+(ratio 16 in an odd frame), which asks the channel filter for phases 2 and 3
+of the carrier's previous sample. Each new sample carries a tag: ratio, coef
+block, context, a prime flag, a new-profile flag (the first sample after an
+accepted boundary) and a symbol-start flag.
+
+When a profile changes the context and has prime clear, the other context
+resumes with the history and fill count that it had. With prime set, the new
+context starts with a fill count of 0. A profile with the same context and
+prime set restarts that context from zero. No history word is written by a
+context change.
+
+5.4 Gain and ramp
+-----------------
+
+Gain and ramp apply at the input rate, to new samples only, in one pipeline
+shared by all carriers. Each carrier has a ramp position p (0 to 255) and a
+ramp direction. A boundary with ramp mode 1 sets the direction up, mode 2
+sets it down, and modes 0 and 3 keep it. For each new sample, the ramp factor
+r is the ramp table's word p (bits 15 to 0, unsigned, value r / 2^15), and p
+then moves one step in its direction, stopping at 0 and at 255. After a core
+reset or a release, p is 0 and the direction is down.
+
+The arithmetic is exact as follows, for each of I and Q, where ``>>`` is an
+arithmetic shift (floor) and ``sat16`` clamps to -32768 and 32767:
+
+    c = (gain x r + 2^14) >> 15        (17 bits, unsigned)
+    y = sat16((x x c + 2^13) >> 14)
+
+A second-half entry passes the gain stage unchanged. The gain stage's output
+register holds the entry of carrier c in cycle R(c) + 7 (section 18).
+
+6 Channel-filter engine
+=======================
+
+6.1 Function
+------------
+
+Each channel-filter output is a 20-tap dot product of one phase's
+coefficients with the carrier's last 20 samples:
+
+    y_p(n) = sat16((sum over k = 0..19 of h[p][k] x s(n - k) + 2^14) >> 15)
+
+for I and Q separately, where s(n) is the newest sample. A tap with k at or
+above the context's fill count reads as zero. A ratio-8 carrier uses phases
+0 and 1 of its block, and a ratio-16 carrier phases 0 to 3. The accumulator
+holds the full sum (37 bits).
+
+6.2 Jobs and release
+--------------------
+
+A job is one output on one MAC, 20 cycles long. A new-sample entry issues
+the jobs of phases 0 and 1, and a second-half entry the jobs of phases 2 and
+3 of the carrier's previous sample. So every carrier issues two jobs per
+basic frame at either ratio, 16 jobs per 36 cycles in all, and the engine load
+is 320 MAC-cycles per 36 cycles. Twelve MACs give 432 (74% busy), nine give
+324 (99%).
+
+Jobs are issued in the order in which their entries arrive, each to the next
+free MAC. A job takes its context, fill count and coefficient block from its
+entry's tag when it is issued, so old-profile jobs still in flight at a
+boundary finish with the old profile. A job runs its taps oldest first, so it
+can start before its newest sample is written, as long as that sample is
+written two cycles before the last tap reads it.
+
+A MAC reads one history word (two samples) every other cycle and one
+coefficient word (four taps) every fourth cycle. The ports are shared in
+fixed time slots. A carrier has at most two jobs in flight, each on one parity
+of its history macro's cycles. Each coefficient macro serves a fixed quarter
+of the MACs, and each of those MACs owns one cycle in four. Every MAC holds
+one word of each kind ahead, so the slots never delay the start of a job, and
+no macro port is read twice in one cycle.
+
+The MAC pipeline has these stages: history and coefficient read registered
+beside the macro, distribution registered at the MAC, a two-stage multiply,
+accumulate, and round and saturate into the carrier's output FIFO.
+
+The outputs of an entry read in cycle R leave the engine in cycles R + 40
+(phase 0 or 2) and R + 41 (phase 1 or 3), whatever MAC computed them. A job
+that has not finished by then is a dropped sample. It sets ``ERROR.DROP``, and
+its slot carries the unfinished value. So the engine feeds halfband 1 at 16
+fixed cycles of each basic frame.
+
+6.3 History and coefficient layout
+----------------------------------
+
+History word j of a context holds s(j) in bits 63 to 32 and s(j - 1) in bits
+31 to 0, at macro address ``context x 64 + (j mod 64)``. A new sample s(n) is
+written into the high half of word n and the low half of word n + 1, by two
+masked writes. A job on newest sample n reads words n - 18, n - 16, ..., n.
+The fill count of a context counts samples written since its prime, up to 20.
+
+Coefficient word w (0 to 4) of phase p in block b is at address
+``(b x 10 + p x 5 + w) mod 64`` and holds taps 4w in bits 15 to 0, 4w+1 in
+31 to 16, 4w+2 in 47 to 32 and 4w+3 in 63 to 48, each signed 16 bits. A
+ratio-16 carrier uses blocks b and b + 1, so b is at most 4. Blocks 6 and 7
+read addresses that wrap modulo 64.
+
+6.4 Re-prime
+------------
+
+The re-prime time of a boundary is counted from cycle 0 of its basic frame
+(the read of lane 0's control word) to the cycle in which the last carrier's
+first new-profile channel-filter output is written into its output FIFO. It
+must be at most 72 cycles, and no sample may be dropped. The engine keeps the
+largest re-prime time since the register was last cleared in ``REPRIME``.
+
+The budget below is for ``MAC_COUNT`` 12, counted in cycles after the read of
+lane 0's boundary word. The last carrier is lane 3's second one.
+
+==================================================  ======  =====
+Step                                                Cycles  Total
+==================================================  ======  =====
+Profiles read and applied for all carriers          6       6
+Last new sample read from its buffer (carrier 7)            33
+Buffer output register                              2       35
+Deframer and context manager                        1       36
+Gain and ramp                                       4       40
+History write, and the gap before the last tap      2       42
+Last tap of the first new-profile job                       42
+Wait for a free MAC, allowed                        10      52
+Multiply pipeline, accumulate, round                5       57
+==================================================  ======  =====
+
+The bound is 72 cycles, so 15 cycles are spare at 12 MACs even after a
+10-cycle wait. The release at R + 40 makes a dropped sample of carrier 7
+exactly a re-prime time above 72.
+
+7 Halfbands
+===========
+
+Both halfbands are fixed, symmetric and interpolate by 2. Each is shared by
+all eight carriers and keeps a delay line per carrier. The delay lines run on
+unchanged through every slot boundary. Only the channel filter has saved
+contexts and priming. A release clears them.
+
+For each input x(m) of a carrier, a halfband emits two outputs in this order:
+
+    y0 = x(m - L/2)
+    y1 = sat16((sum over k = 0..L-1 of g[k] x x(m - k) + 2^14) >> 15)
+
+The coefficients are symmetric (g[k] = g[L-1-k]) and sum to 32768, so the
+interpolator has unity gain. They are given from the centre outwards.
+
+===========  ==  ==============================================
+Filter       L   g[L/2-1], g[L/2-2], ...
+===========  ==  ==============================================
+Halfband 1   12  20480, -5844, 2541, -1084, 392, -101
+Halfband 2   6   19757, -4493, 1120
+===========  ==  ==============================================
+
+Halfband 1 has 0.007 dB of ripple up to 10 MHz and 62 dB of image rejection
+from 112.88 MHz, at its 122.88 Msps output. Halfband 2 has 0.05 dB of droop
+up to 10 MHz and 45 dB of image rejection at its 245.76 Msps output.
+
+The tags of an input (new profile, symbol start) go with its y0.
+
+8 NCO, combiner and output
+==========================
+
+8.1 NCO mixer
+-------------
+
+Each carrier has a 32-bit phase accumulator phi. For each halfband-2 output
+of the carrier, the sample is rotated by the angle phi x 2^-32 of a full
+turn, and then phi advances by the carrier's frequency. The sample that
+carries the new-profile tag takes the new frequency: it is rotated by the
+current phi, and phi then advances by the new frequency. The phase is
+continuous through every boundary.
+
+The rotation is a CORDIC, exact as follows. Let t = phi[31:14] (18 bits) and
+q = ((t + 2^15) >> 16) mod 4, and let z = t - q x 2^16, a signed value from
+-2^15 to 2^15 - 1. The input (x, y) = (I, Q) is first turned by q quarter
+turns counter-clockwise: q = 1 gives (-y, x), q = 2 gives (-x, -y), q = 3 gives
+(y, -x). Both are then multiplied by 4 into 20-bit signed values. Sixteen
+iterations follow, for i = 0 to 15, with d = +1 if z >= 0 and -1 otherwise:
+
+    x' = x - d x (y >> i)
+    y' = y + d x (x >> i)
+    z' = z - d x A[i]
+
+with A = 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10,
+5, 3, 1. The results x16 and y16 are kept at 20 bits. Two pipelined
+rotators serve four carriers each.
+
+8.2 Combiner and output
+-----------------------
+
+For antenna n, the combiner adds the rotated samples of carriers 2n and
+2n + 1 that have the same output index, and scales out the CORDIC gain:
+
+    I = sat16(((x16(2n) + x16(2n+1)) x 19898 + 2^16) >> 17)
+
+and Q alike from y16. Each carrier's output index counts its halfband-2
+outputs from the release, so both carriers of an antenna start together.
+
+Antenna n takes bits 32n + 31 to 32n of ``ant_data``, with I above Q.
+``ant_valid`` is high on exactly 2 cycles in 9, at a fixed phase from the
+release, and all four antennas carry their next sample in each valid cycle.
+``ant_data`` is zero when ``ant_valid`` is low. ``ant_mark`` is high with the
+first output sample of each symbol, as the symbol-start tags of carrier 0
+mark them. The first output sample of a tagged input is its first
+channel-filter output's y0 of halfband 1's y0 of halfband 2.
+
+The antenna outputs stay low while the block is not running.
+
+8.3 Latency
+-----------
+
+The latency is counted from S, the first cycle in which the releasing strobe
+is sampled high, to the cycle in which ``ant_mark`` is high for the output of
+frame 0's first carrier-0 sample. It equals ``LATENCY`` exactly, whatever the
+resets before the release, the lane clock phases and up to 40 ns of lane
+skew. Every later alignment marker gives a mark exactly a whole number of
+multiframes later. ``FIXED_DELAY`` is the latency at a release delay of 0,
+and is read back in the ``FIXED_DELAY`` register. Its value is given in
+section 17.
+
+9 Register bridge and AHB-Lite slave
+====================================
+
+The AHB-Lite slave decodes every address bit. Direct writes to the shadow
+profile bank and the coefficient macros complete with no wait state on
+``hclk``. All other accesses cross to the core through the register bridge,
+with wait states.
+
+The bridge is a four-phase handshake of two levels, request and acknowledge,
+each crossing through a two-stage synchronizer. The address, data and write
+flag are held stable while the request is high. The core half acts when it
+sees the request, raises the acknowledge with any read data, and drops it
+when the request falls. The hclk half completes the access when it sees the
+acknowledge, drops the request, and starts no new access until it sees the
+acknowledge low.
+
+A bridged access ends with ERROR in these cases:
+
+1. The core is in reset when the access starts, or enters reset during it
+   (the core's reset state crosses to hclk).
+2. No acknowledge arrives within 64 hclk cycles (timeout).
+3. The hclk half is recovering from case 1 or 2. After ERROR it drops the
+   request and answers every bridged access with ERROR until it sees the
+   acknowledge low and the core out of reset. A late acknowledge of the
+   timed-out access is discarded and completes nothing.
+
+A write that ends with ERROR by timeout may or may not have been performed. A
+read that ends with ERROR returns zero data. After its own reset the core
+half ignores the request until it has seen it low once, so a request left
+high from before the reset is never performed. After ``hresetn`` the core
+half returns to idle when it sees the request low.
+
+10 Crossings
+============
+
+Every crossing is bounded at 720 ps by ``set_max_delay`` with
+``-ignore_clock_latency`` and a false path for hold. No clock groups are
+used.
+
+=================================  ===========  ==============================
+Crossing                           Direction    Scheme
+=================================  ===========  ==============================
+Write pointer, 7-bit Gray          lane to core two-stage synchronizer, per lane
+Read pointer, 7-bit Gray           core to lane two-stage synchronizer, per lane
+Lane ready, error event toggles    lane to core two-stage synchronizers
+Lane active                        core to lane two-stage synchronizer
+Bridge request and acknowledge     both         two-stage synchronizers
+Bridge address, data, read data    both         held stable, qualified
+Core reset state                   core to hclk two-stage synchronizer
+Commit state, 2-bit Gray           core to hclk two-stage synchronizer
+Interrupt request                  core to hclk two-stage synchronizer
+hresetn                            hclk to core two-stage synchronizer
+Resets                             to each      reset synchronizers
+=================================  ===========  ==============================
+
+Each Gray bus keeps its source register and its first synchronizer stage
+beside its input buffer macro, so that its delay stays under 720 ps and its
+bit-to-bit skew under 200 ps.
+
+11 Profile commit
+=================
+
+11.1 Writing profiles
+---------------------
+
+Software writes the shadow bank through its window. A write to the shadow
+bank while a commit is pending ends with ERROR and writes nothing. The active
+bank is read-only.
+
+11.2 Commit and swap
+--------------------
+
+A write of 1 to ``COMMIT.GO`` marks a commit pending. The next frame strobe
+that comes at least 32 core cycles after the commit makes the swap due, and the bank select changes at lane 0's next control-word
+read, before any profile read of that basic frame. So all eight carriers take
+their profiles from one bank at any boundary. While the block is not running,
+the swap happens at the strobe. ``STATUS.COMMIT_PENDING`` falls at the swap,
+``STATUS.ACTIVE_BANK`` changes, and ``IRQ_STATUS.SWAP`` is set.
+
+After the swap the shadow bank holds the previous active set, so software
+rewrites in it what the previous commit changed.
+
+The core passes its commit state to the hclk half as a 2-bit Gray count,
+which steps once at a commit and once at a swap. The count is odd while a
+commit is pending, and its upper bit names the active bank, so one bit
+changes at each step. The 32-cycle minimum keeps each state for more than
+two hclk cycles. The hclk half completes a ``COMMIT.GO`` write only when it
+sees the count odd, so a shadow write after a completed commit is always
+refused until the swap.
+
+12 Interrupt
+============
+
+``irq`` is high while any bit of ``ERROR`` or ``IRQ_STATUS`` is set whose
+enable bit in ``IRQ_ENABLE`` is set. It is a level on ``hclk``, synchronized
+from the core.
+
+13 Floorplan
+============
+
+The outline is a 3:2 rectangle, wider than tall, at 56% utilization.
+Utilization counts standard cells, taps and macros over the core area,
+without fill. A first estimate of 8,500 um2 of cells (hold buffers included)
+and 5,033 um2 of macros gives a core of about 190 by 127 um. Section 17
+records the measured figure.
+
+Macros stand upright (R0 or MY), flush with a core edge or with at least 14
+um of rows beside them, and face their pins to the logic that uses them.
+Every fakeram pin is on the macro's west edge (M4). The arrangement follows
+the data flow:
+
+- input buffers in a column on the west edge, mirrored so that their pins
+  face east, one beside each lane's pins
+- the lane logic, readers and deframers east of them, then the context
+  manager and the gain stage
+- the ramp and profile macros in one column west of the engine
+- the history macros in two rows of four, along the south and north edges,
+  with the MAC array between them
+- the coefficient macros in a column east of the MAC array, each beside the
+  MACs that it serves
+- the halfbands, NCO mixer, combiner and output registers in the east band,
+  the output registers beside the east pins
+- the AHB slave on the north edge above the profile macros
+
+The ports are grouped by interface, each on one edge (interface document,
+section 1).
+
+14 Clocks and power
+===================
+
+The core tree starts at ``core_clk`` on the north edge and uses LVT or SLVT
+buffers. Its skew must stay within 80 ps and its insertion delay within 350
+ps, measured over every sink of every clock, macro clock pins included, at
+every corner. The SRAM clock pins are tapped about 40 ps before the
+registers' mean at SS. That tap shrinks to about 20 ps at FF, so the 55 ps
+derated hold of each SRAM input still needs one or two buffers, shared before
+the net fans out where it can. Each lane tree is local to its lane at the
+west edge. The hclk tree reaches the AHB slave and the write ports of the
+profile and coefficient macros.
+
+Hold binds in the small domains. The lane clocks carry 300 ps and hclk 120 ps
+of hold uncertainty in both modes, so each register-to-register path there
+needs about seven or three buffers. So the lane domain holds only the address
+counter, marker alignment, Gray pointer and synchronizers, with lane words
+written into the buffer macro straight from the ports. The register file sits
+in the core domain behind the bridge, and the hclk domain holds only the
+slave, the bridge's hclk half and the SRAM write staging.
+
+The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and
+M9 whose M9 straps are the block's supply pins. Signals route on M1 to M7.
+Static drop must stay within 3% on each rail, with 2 mW for each SRAM. At
+most 32% of instances are SLVT.
+
+15 Test
+=======
+
+Every register is in a scan chain, except the reset synchronizers, whose
+flops have asynchronous resets. Chains never mix clock domains, so no lockup
+latch is needed. There are 16 chains on ``core_clk`` (``scan_in[15:0]``), 2 on
+``hclk`` (``scan_in[17:16]``) and one on each lane clock (``scan_in[21:18]``
+for lanes 0 to 3). Scan flops are SDFH cells, which give QN, so chains
+invert. Clock gates are ICG cells behind a wrapper, with the test enable tied
+to ``scan_en``. No chain ends on a synchronizer's first stage. The scan
+outputs are tied low in the RTL and driven by the chains after stitching.
+
+16 Verification figures
+=======================
+
+The testbench prints these figures.
+
+==========================  =====================================================  ============
+Figure                      Meaning                                                Bound
+==========================  =====================================================  ============
+``antenna_msps``            valid output cycles per core cycle times 1105.92,      at least
+                            over whole 9-cycle periods of the sustained workload   245.75
+``reprime_cycles``          the largest re-prime time over every boundary in the   at most 72
+                            run (section 6.4), read from ``REPRIME``
+``latency_error_cycles``    the largest difference between a measured              0
+                            frame-strobe-to-mark latency and ``LATENCY``
+==========================  =====================================================  ============
+
+17 Sizes and budgets
+====================
+
+17.1 Size estimate
+------------------
+
+The estimate is for 12 MACs. Each MAC adds or removes about 1,600 cells. Hold
+buffers come in after the tree, so the first synthesis count is projected to
+the final layout with the hold and clock rows before ``MAC_COUNT`` is set.
+
+==============================================  ======
+Unit                                            Cells
+==============================================  ======
+Channel-filter engine                           22,000
+Halfbands                                       11,000
+NCO mixer                                       5,000
+Gain and ramp                                   2,500
+Lanes, buffers and deframers                    3,000
+Context manager                                 1,500
+AHB slave, bridge and registers                 3,000
+Combiner and output                             1,000
+Clock tree and setup repair                     1,500
+Hold buffers (lane, hclk, SRAM inputs, scan)    4,500
+Total                                           55,000
+==============================================  ======
+
+17.2 Timing budget of the macro paths
+-------------------------------------
+
+A macro read takes 218 ps from its clock, 240 ps with the 10% derate. The
+history and coefficient read paths then cross up to 60 um to the MACs, so
+both are registered beside the macro and again at the MAC. A macro input
+needs 55 ps of derated setup and hold.
+
+17.3 Measured figures
+---------------------
+
+The measured size, ``MAC_COUNT``, ``FIXED_DELAY`` and utilization are
+recorded in the run table of the repository, each with the run that gave it.
+
+18 Unit interfaces
+==================
+
+18.1 Streams
+------------
+
+The units pass samples as streams on ``core_clk``. A stream element is valid
+for one cycle, and every unit has a fixed latency, so the time of every
+element is fixed from the release. Cycle numbers below count from R, the
+cycle in which the reader presents the read address of the lane word that
+the element comes from (section 5.2).
+
+=================  ===========================  ========================================
+Stream             Cycle of the element         Fields
+=================  ===========================  ========================================
+Lane word          R + 2 (lane output register) word, control flag
+Entry              R + 3 (context manager)      carrier, kind (new sample or second
+                                                half), I, Q, ratio, coef block, context,
+                                                prime, new-profile, symbol-start,
+                                                restart, gain, ramp mode
+Gain               R + 7 (gain stage)           the entry with the scaled I and Q, less
+                                                gain and ramp mode
+Channel filter     R + 40 and R + 41 (engine)   carrier, I, Q, new-profile,
+                                                symbol-start, restart
+Halfband 1 and 2   fixed latency of each unit   carrier, I, Q, new-profile,
+                                                symbol-start, restart
+NCO                fixed latency                carrier, x16, y16 (20 bits each),
+                                                symbol-start, restart
+=================  ===========================  ========================================
+
+Each carrier has exactly one entry per basic frame while running, in cycle
+R(c) + 3. The prime flag of an entry is set only on its first new-profile
+sample, and the ramp mode is non-zero only there. The restart flag marks
+each carrier's first entry after a release, and every later unit clears
+that carrier's state when the restart element reaches it. So elements in
+flight at a release never mix with the new run. A second-half entry carries
+its carrier, its kind and its restart flag, and its other fields are zero.
+The channel-filter element in cycle R + 40 carries the entry's tags. The
+halfbands put an input's tags on its y0 output.
+
+18.2 Memory requests
+--------------------
+
+The register bridge reaches the profile banks, the coefficient macros and
+the ramp table by requests on ``core_clk``. A request is a one-cycle pulse,
+with its address and write data held until its acknowledge. The target
+returns a one-cycle acknowledge, with read data valid in that cycle, after
+serving its own reads first.
+
+18.3 Profile application
+------------------------
+
+Lane n's control word is at the lane output register in cycle 3n + 2 of a
+basic frame. The context manager reads the profiles of carriers 2n and 2n+1
+from the active bank in cycles 3n + 3 and 3n + 4 and applies them by cycle
+3n + 6. With each application it sends the carrier's new NCO frequency to
+the NCO mixer, which keeps it pending until the carrier's new-profile
+element arrives.

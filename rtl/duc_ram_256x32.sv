@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// duc_ram_256x32.sv  -  wrapper of the single-port 256x32 RAM
+// ----------------------------------------------------------------------------
+
+module duc_ram_256x32 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_en,
+  input  logic [7:0]  addr,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_en),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
