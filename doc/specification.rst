@@ -174,8 +174,11 @@ The deframer applies these rules to every control word.
    one profile change of a carrier between the context manager and the NCO.
 
 An accepted boundary applies to the two samples of its own basic frame and to
-every later sample. The basic frame of an alignment marker always starts a
-symbol, whatever its symbol-start bit says.
+every later sample. The basic frame of a valid alignment marker (flag set,
+code 0xBC) always starts a symbol, whatever its symbol-start bit says. A
+release forgets the previous boundary, so rule 3 counts only boundaries of
+the current run, the marker's included. A flagged word in a sample position
+sets ``ERROR.CONTROL[n]`` even where a ratio-16 carrier ignores the word.
 
 4 Profiles and memories
 =======================
@@ -290,7 +293,7 @@ Read R(c)  12   24   15   27   18   30   21   33
 Each reader checks that it reads a marker (flag set, code 0xBC) in frame 0 of
 every multiframe, and sets ``ERROR.MARKER_MISSING[n]`` otherwise. It also
 checks the synchronized write pointer before each read, and sets
-``ERROR.UNDERFLOW[n]`` when the word to read has not been written.
+``ERROR.OVERFLOW_UNDERFLOW[n]`` when the word to read has not been written.
 
 A lane that has not joined, or whose ``lane_ready`` falls while running, is
 fed as zero samples and idle control words, and its write pointer is
@@ -305,8 +308,9 @@ the output at once.
 
 A release clears the data-path state of every carrier: the fill counts of
 both history contexts, the halfband delay lines, the NCO phase accumulators,
-the ramp positions and the output alignment. The applied profiles stay as
-they were, and the alignment marker of frame 0 normally carries a boundary.
+the ramp positions and the output alignment. The applied profiles, and the
+NCO frequencies that they set, stay as they were, and the alignment marker of
+frame 0 normally carries a boundary.
 
 5.3 Deframer and context manager
 --------------------------------
@@ -340,7 +344,10 @@ shared by all carriers. Each carrier has a ramp position p (0 to 255) and a
 ramp direction. A boundary with ramp mode 1 sets the direction up, mode 2
 sets it down, and modes 0 and 3 keep it. For each new sample, the ramp factor
 r is the ramp table's word p (bits 15 to 0, unsigned, value r / 2^15), and p
-then moves one step in its direction, stopping at 0 and at 255. After a core
+then moves one step in its direction, stopping at 0 and at 255. A boundary
+sets the direction before its own first sample is scaled, so the first
+sample after a release reads step 0. Bits 31 to 16 of a ramp word are
+ignored. After a core
 reset or a release, p is 0 and the direction is down.
 
 The arithmetic is exact as follows, for each of I and Q, where ``>>`` is an
@@ -410,7 +417,8 @@ History word j of a context holds s(j) in bits 63 to 32 and s(j - 1) in bits
 31 to 0, at macro address ``context x 64 + (j mod 64)``. A new sample s(n) is
 written into the high half of word n and the low half of word n + 1, by two
 masked writes. A job on newest sample n reads words n - 18, n - 16, ..., n.
-The fill count of a context counts samples written since its prime, up to 20.
+The fill count of a context counts samples written since its prime, up to
+20, and includes the sample just written, so tap 0 is never masked.
 
 Coefficient word w (0 to 4) of phase p in block b is at address
 ``(b x 10 + p x 5 + w) mod 64`` and holds taps 4w in bits 15 to 0, 4w+1 in
@@ -472,8 +480,9 @@ Halfband 2   6   19757, -4493, 1120
 ===========  ==  ==============================================
 
 Halfband 1 has 0.007 dB of ripple up to 10 MHz and 62 dB of image rejection
-from 112.88 MHz, at its 122.88 Msps output. Halfband 2 has 0.05 dB of droop
-up to 10 MHz and 45 dB of image rejection at its 245.76 Msps output.
+from 51.44 to 71.44 MHz, at its 122.88 Msps output. Halfband 2 has 0.05 dB of
+droop up to 10 MHz and 45 dB of image rejection from 112.88 to 132.88 MHz,
+at its 245.76 Msps output.
 
 The tags of an input (new profile, symbol start) go with its y0.
 
@@ -491,8 +500,8 @@ current phi, and phi then advances by the new frequency. The phase is
 continuous through every boundary.
 
 The rotation is a CORDIC, exact as follows. Let t = phi[31:14] (18 bits) and
-q = ((t + 2^15) >> 16) mod 4, and let z = t - q x 2^16, a signed value from
--2^15 to 2^15 - 1. The input (x, y) = (I, Q) is first turned by q quarter
+q = ((t + 2^15) >> 16) mod 4, and let z be t[15:0] read as a signed 16-bit
+value, from -2^15 to 2^15 - 1, so that t = q x 2^16 + z modulo 2^18. The input (x, y) = (I, Q) is first turned by q quarter
 turns counter-clockwise: q = 1 gives (-y, x), q = 2 gives (-x, -y), q = 3 gives
 (y, -x). Both are then multiplied by 4 into 20-bit signed values. Sixteen
 iterations follow, for i = 0 to 15, with d = +1 if z >= 0 and -1 otherwise:

@@ -18,7 +18,7 @@ package duc_pkg;
   localparam int ENGINE_RELEASE = 40;
 
   // Gain stage output, counted from the read cycle of an entry
-  localparam int GAIN_OUTPUT = 6;
+  localparam int GAIN_OUTPUT = 7;
 
   // Control-word codes
   localparam logic [7:0] CODE_MARKER  = 8'hBC;
