@@ -170,8 +170,9 @@ Bits     Name                     Set when
 The profile and coefficient macros have no reset. Their contents after power
 up are unknown, and software writes every word that a carrier uses before
 the first release. Reads of the macros wait for a free read cycle of the
-macro. The engine and the context manager have priority, and a free cycle
-comes within 4 core cycles.
+macro. The engine and the context manager have priority. A free cycle came
+within 20 core cycles in every unit testbench run, well inside the bridge's
+timeout.
 
 The ramp table is a single-port macro on ``core_clk``. Its reads and writes
 take the cycles that the gain stage leaves free. Software must not change a

@@ -385,30 +385,34 @@ basic frame at either ratio, 16 jobs per 36 cycles in all, and the engine load
 is 320 MAC-cycles per 36 cycles. Twelve MACs give 432 (74% busy), nine give
 324 (99%).
 
-Jobs are issued in the order in which their entries arrive, each to the next
-free MAC. A job takes its context, fill count and coefficient block from its
+Jobs are issued in the order in which their entries arrive: the job of phase
+0 or 2 in the entry's cycle A = R + 7 and the job of phase 1 or 3 in A + 1.
+Each goes to the MAC that offers the earliest first tap, 4 to 10 cycles after
+its issue. A job takes its context, fill count and coefficient block from its
 entry's tag when it is issued, so old-profile jobs still in flight at a
-boundary finish with the old profile. A job runs its taps oldest first, so it
-can start before its newest sample is written, as long as that sample is
-written two cycles before the last tap reads it.
+boundary finish with the old profile. A job runs its taps oldest first. The
+new sample is written into the high half of word n in A + 1 and into the low
+half of word n + 1 in A + 2, before the last taps read them.
 
 A MAC reads one history word (two samples) every other cycle and one
 coefficient word (four taps) every fourth cycle. The ports are shared in
 fixed time slots. A carrier has at most two jobs in flight, each on one parity
-of its history macro's cycles. Each coefficient macro serves a fixed quarter
-of the MACs, and each of those MACs owns one cycle in four. Every MAC holds
-one word of each kind ahead, so the slots never delay the start of a job, and
-no macro port is read twice in one cycle.
+of its history macro's cycles, counted from the cycle after its issue. Each
+coefficient macro serves a fixed quarter of the MACs, and each MAC starts its
+jobs only in its own cycle of four, so no macro port is read twice in one
+cycle.
 
 The MAC pipeline has these stages: history and coefficient read registered
 beside the macro, distribution registered at the MAC, a two-stage multiply,
-accumulate, and round and saturate into the carrier's output FIFO.
+accumulate, and round and saturate into the MAC's result register. The
+result is written 22 cycles after the first tap, and waits in the result
+register for its release.
 
 The outputs of an entry read in cycle R leave the engine in cycles R + 40
 (phase 0 or 2) and R + 41 (phase 1 or 3), whatever MAC computed them. A job
-that has not finished by then is a dropped sample. It sets ``ERROR.DROP``, and
-its slot carries the unfinished value. So the engine feeds halfband 1 at 16
-fixed cycles of each basic frame.
+that cannot start within 10 cycles of its issue is not issued. It sets
+``ERROR.DROP``, and its slot carries zero. So the engine feeds halfband 1 at
+16 fixed cycles of each basic frame.
 
 6.3 History and coefficient layout
 ----------------------------------
@@ -436,7 +440,8 @@ must be at most 72 cycles, and no sample may be dropped. The engine keeps the
 largest re-prime time since the register was last cleared in ``REPRIME``.
 
 The budget below is for ``MAC_COUNT`` 12, counted in cycles after the read of
-lane 0's boundary word. The last carrier is lane 3's second one.
+lane 0's boundary word. The last carrier is lane 3's second one (carrier 7,
+read in cycle 33).
 
 ==================================================  ======  =====
 Step                                                Cycles  Total
@@ -445,16 +450,32 @@ Profiles read and applied for all carriers          6       6
 Last new sample read from its buffer (carrier 7)            33
 Buffer output register                              2       35
 Deframer and context manager                        1       36
-Gain and ramp                                       4       40
-History write, and the gap before the last tap      2       42
-Last tap of the first new-profile job                       42
-Wait for a free MAC, allowed                        10      52
-Multiply pipeline, accumulate, round                5       57
+Gain and ramp (entry at the engine, A)              4       40
+Issue to first tap, at least                        4       44
+First tap to result register                        22      66
+Wait for a free MAC, allowed                        6       72
 ==================================================  ======  =====
 
-The bound is 72 cycles, so 15 cycles are spare at 12 MACs even after a
-10-cycle wait. The release at R + 40 makes a dropped sample of carrier 7
-exactly a re-prime time above 72.
+A job can start only after its entry has arrived, because the entry carries
+its context and coefficient block. So the floor of the re-prime time is 66
+cycles, and at most 6 cycles of wait for a MAC remain. The engine's unit
+testbench measured the largest re-prime time and the dropped samples at
+every ``MAC_COUNT``. The table gives the figures.
+
+===========  ==================  =============  ==================================
+MAC_COUNT    Re-prime, cycles    Dropped        Outcome
+===========  ==================  =============  ==================================
+9            above 72            2,351          not usable
+10           71                  0              meets the bound
+11           70                  0              meets the bound
+12           68                  0              meets the bound
+13 to 16     66                  0              meets the bound
+===========  ==================  =============  ==================================
+
+At 9 MACs, jobs issued on arrival can start only in a window that leaves
+part of every frame unused, so the engine cannot keep up. A release at
+R + 40 makes a dropped sample of carrier 7 the same event as a re-prime time
+above 72.
 
 7 Halfbands
 ===========
