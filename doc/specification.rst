@@ -813,10 +813,14 @@ Gain               R + 7 (gain stage)           the entry with the scaled I and 
                                                 gain and ramp mode
 Channel filter     R + 40 and R + 41 (engine)   carrier, I, Q, new-profile,
                                                 symbol-start, restart
-Halfband 1 and 2   fixed latency of each unit   carrier, I, Q, new-profile,
+Halfband 1         fixed frame schedule         carrier, I, Q, new-profile,
                                                 symbol-start, restart
-NCO                fixed latency                carrier, x16, y16 (20 bits each),
-                                                symbol-start, restart
+Halfband 2         fixed latency                antenna, I and Q of both carriers,
+                                                new-profile and restart of each,
+                                                symbol-start
+NCO                17 cycles                    antenna, x16 and y16 (20 bits) of
+                                                both carriers, symbol-start,
+                                                restart
 =================  ===========================  ========================================
 
 Each carrier has exactly one entry per basic frame while running, in cycle
@@ -827,7 +831,20 @@ that carrier's state when the restart element reaches it. So elements in
 flight at a release never mix with the new run. A second-half entry carries
 its carrier, its kind and its restart flag, and its other fields are zero.
 The channel-filter element in cycle R + 40 carries the entry's tags. The
-halfbands put an input's tags on its y0 output.
+halfbands put an input's tags on its y0 output. From halfband 2 on, an
+element carries the two carriers of one antenna at the same output index,
+because 64 outputs per 36 cycles cannot pass one sample per cycle. Halfband
+1 sends four 9-cycle windows per basic frame, carriers 0 to 7 in slots 0 to 7
+and slot 8 idle, timed from carrier 0's element, and the later units rely on
+that order.
+
+18.4 Output timing
+------------------
+
+The mark of frame 0's first carrier-0 sample leaves in cycle 97 of the
+readers' count, where cycle 0 is the read of lane 0's marker, and that read is
+in cycle S + D + 3. So ``FIXED_DELAY`` is 100 cycles. ``ant_valid`` is high
+on two adjacent cycles in every 9.
 
 18.2 Memory requests
 --------------------

@@ -467,13 +467,13 @@ module delavan_duc #(
     .out_restart      (hb1_restart)
   );
 
-  logic        hb2_valid;
-  logic [2:0]  hb2_carrier;
-  logic [15:0] hb2_i;
-  logic [15:0] hb2_q;
-  logic        hb2_new_profile;
-  logic        hb2_symbol_start;
-  logic        hb2_restart;
+  logic             hb2_valid;
+  logic [1:0]       hb2_antenna;
+  logic [1:0][15:0] hb2_i;
+  logic [1:0][15:0] hb2_q;
+  logic [1:0]       hb2_new_profile;
+  logic             hb2_symbol_start;
+  logic [1:0]       hb2_restart;
 
   duc_halfband2 u_halfband2 (
     .clk              (core_clk),
@@ -487,7 +487,7 @@ module delavan_duc #(
     .in_symbol_start  (hb1_symbol_start),
     .in_restart       (hb1_restart),
     .out_valid        (hb2_valid),
-    .out_carrier      (hb2_carrier),
+    .out_antenna      (hb2_antenna),
     .out_i            (hb2_i),
     .out_q            (hb2_q),
     .out_new_profile  (hb2_new_profile),
@@ -495,18 +495,18 @@ module delavan_duc #(
     .out_restart      (hb2_restart)
   );
 
-  logic        nco_valid;
-  logic [2:0]  nco_carrier;
-  logic [19:0] nco_x;
-  logic [19:0] nco_y;
-  logic        nco_symbol_start;
-  logic        nco_restart;
+  logic             nco_valid;
+  logic [1:0]       nco_antenna;
+  logic [1:0][19:0] nco_x;
+  logic [1:0][19:0] nco_y;
+  logic             nco_symbol_start;
+  logic             nco_restart;
 
   duc_nco_mixer u_nco (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .in_valid           (hb2_valid),
-    .in_carrier         (hb2_carrier),
+    .in_antenna         (hb2_antenna),
     .in_i               (hb2_i),
     .in_q               (hb2_q),
     .in_new_profile     (hb2_new_profile),
@@ -516,7 +516,7 @@ module delavan_duc #(
     .nco_load_carrier   (nco_load_carrier),
     .nco_load_frequency (nco_load_frequency),
     .out_valid          (nco_valid),
-    .out_carrier        (nco_carrier),
+    .out_antenna        (nco_antenna),
     .out_x              (nco_x),
     .out_y              (nco_y),
     .out_symbol_start   (nco_symbol_start),
@@ -528,7 +528,7 @@ module delavan_duc #(
     .rst_n           (core_reset_n),
     .running         (running),
     .in_valid        (nco_valid),
-    .in_carrier      (nco_carrier),
+    .in_antenna      (nco_antenna),
     .in_x            (nco_x),
     .in_y            (nco_y),
     .in_symbol_start (nco_symbol_start),

@@ -8,7 +8,7 @@ package duc_pkg;
   localparam logic [31:0] BLOCK_ID = 32'h4455_4301;
 
   // Strobe-to-mark latency at a release delay of zero, in core cycles
-  localparam int FIXED_DELAY = 160;
+  localparam int FIXED_DELAY = 100;
 
   // Basic frame
   localparam int FRAME_CYCLES = 36;

@@ -1,0 +1,125 @@
+// ----------------------------------------------------------------------------
+// duc_nco_mixer.sv  -  phase accumulators and two CORDIC rotators
+// ----------------------------------------------------------------------------
+
+module duc_nco_mixer (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             in_valid,
+  input  logic [1:0]       in_antenna,
+  input  logic [1:0][15:0] in_i,
+  input  logic [1:0][15:0] in_q,
+  input  logic [1:0]       in_new_profile,
+  input  logic             in_symbol_start,
+  input  logic [1:0]       in_restart,
+
+  input  logic             nco_load_valid,
+  input  logic [2:0]       nco_load_carrier,
+  input  logic [31:0]      nco_load_frequency,
+
+  output logic             out_valid,
+  output logic [1:0]       out_antenna,
+  output logic [1:0][19:0] out_x,
+  output logic [1:0][19:0] out_y,
+  output logic             out_symbol_start,
+  output logic             out_restart
+);
+
+  localparam int CARRIERS = 8;
+
+  // Register stages of duc_cordic, from its inputs to its outputs
+  localparam int ROTATOR_LATENCY = 17;
+
+  // --------------------------------------------------------------------------
+  // Pending frequencies
+  // --------------------------------------------------------------------------
+
+  logic [CARRIERS-1:0][31:0] pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (nco_load_valid) begin
+      pending[nco_load_carrier] <= nco_load_frequency;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Phase accumulators
+  // --------------------------------------------------------------------------
+
+  // Lane 0 serves carrier 2n and lane 1 carrier 2n + 1 of antenna n. Each
+  // sample is turned by the current phase, which then advances by the
+  // frequency. A new-profile sample takes the pending frequency first.
+  logic [CARRIERS-1:0][31:0] frequency;
+  logic [CARRIERS-1:0][31:0] phase;
+  logic [1:0][31:0]          lane_phase;
+  logic [1:0][31:0]          lane_step;
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic [2:0] carrier;
+
+    assign carrier       = {in_antenna, 1'(l)};
+    assign lane_phase[l] = in_restart[l] ? '0 : phase[carrier];
+    assign lane_step[l]  = in_new_profile[l] ? pending[carrier] : frequency[carrier];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase     <= '0;
+      frequency <= '0;
+    end else if (in_valid) begin
+      for (int l = 0; l < 2; l++) begin
+        phase[{in_antenna, 1'(l)}] <= lane_phase[l] + lane_step[l];
+        if (in_new_profile[l]) begin
+          frequency[{in_antenna, 1'(l)}] <= lane_step[l];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rotators
+  // --------------------------------------------------------------------------
+
+  for (genvar l = 0; l < 2; l++) begin : g_rotator
+    duc_cordic u_cordic (
+      .clk      (clk),
+      .in_i     (in_i[l]),
+      .in_q     (in_q[l]),
+      .in_angle (lane_phase[l][31:14]),
+      .out_x    (out_x[l]),
+      .out_y    (out_y[l])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Element control beside the rotators
+  // --------------------------------------------------------------------------
+
+  logic [ROTATOR_LATENCY-1:0]      delay_valid;
+  logic [ROTATOR_LATENCY-1:0][1:0] delay_antenna;
+  logic [ROTATOR_LATENCY-1:0]      delay_symbol_start;
+  logic [ROTATOR_LATENCY-1:0]      delay_restart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid <= {delay_valid[ROTATOR_LATENCY-2:0], in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_antenna      <= {delay_antenna[ROTATOR_LATENCY-2:0], in_antenna};
+    delay_symbol_start <= {delay_symbol_start[ROTATOR_LATENCY-2:0], in_symbol_start};
+    delay_restart      <= {delay_restart[ROTATOR_LATENCY-2:0], in_restart[0]};
+  end
+
+  assign out_valid        = delay_valid[ROTATOR_LATENCY-1];
+  assign out_antenna      = delay_antenna[ROTATOR_LATENCY-1];
+  assign out_symbol_start = delay_symbol_start[ROTATOR_LATENCY-1];
+  assign out_restart      = delay_restart[ROTATOR_LATENCY-1];
+
+endmodule
