@@ -1,0 +1,86 @@
+{
+  "top": "delavan_duc",
+  "files": [
+    "rtl/duc_pkg.sv",
+    "rtl/duc_sync.sv",
+    "rtl/duc_reset_sync.sv",
+    "rtl/duc_clock_gate.sv",
+    "rtl/duc_regfile_64x64.sv",
+    "rtl/duc_regfile_128x64.sv",
+    "rtl/duc_ram_256x32.sv",
+    "rtl/duc_lane_writer.sv",
+    "rtl/duc_lane_reader.sv",
+    "rtl/duc_lane.sv",
+    "rtl/duc_release.sv",
+    "rtl/duc_deframer.sv",
+    "rtl/duc_context.sv",
+    "rtl/duc_gain_ramp.sv",
+    "rtl/duc_mac.sv",
+    "rtl/duc_engine_select.sv",
+    "rtl/duc_engine_output.sv",
+    "rtl/duc_engine.sv",
+    "rtl/duc_back_line.sv",
+    "rtl/duc_halfband1.sv",
+    "rtl/duc_halfband2.sv",
+    "rtl/duc_cordic.sv",
+    "rtl/duc_nco_mixer.sv",
+    "rtl/duc_combiner.sv",
+    "rtl/duc_ahb_slave.sv",
+    "rtl/duc_bridge_core.sv",
+    "rtl/duc_registers.sv",
+    "rtl/delavan_duc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.904, "target_ns": 0.904},
+    {"port": "lane_clk0", "period_ns": 10.85, "target_ns": 10.85},
+    {"port": "lane_clk1", "period_ns": 10.85, "target_ns": 10.85},
+    {"port": "lane_clk2", "period_ns": 10.85, "target_ns": 10.85},
+    {"port": "lane_clk3", "period_ns": 10.85, "target_ns": 10.85},
+    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "lane_rst_n0", "active": "low", "sync": false},
+    {"port": "lane_rst_n1", "active": "low", "sync": false},
+    {"port": "lane_rst_n2", "active": "low", "sync": false},
+    {"port": "lane_rst_n3", "active": "low", "sync": false},
+    {"port": "hresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "delavan_duc_tb",
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/duc_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/delavan_duc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

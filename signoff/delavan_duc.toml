@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------------
+# delavan_duc.toml  -  sign-off configuration of the Delavan-DUC block
+# ----------------------------------------------------------------------------
+
+include = "signoff/delavan_duc.limits.toml"
+design  = "design.json"
+
+[vars]
+results = "build/flow/results/asap7/delavan_duc/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/delavan_duc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/delavan_duc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's LEF and typical Liberty are used as shipped. The kit's register
+# file models have other ports than the LEF, so the project's own stand in.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, and the RTL leaves scan_in unread and scan_out tied low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+reason = "asserted asynchronously and released through a two-stage reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane*.u_writer.write_pointer_gray*", "u_lane*.u_reader.read_pointer_gray*"]
+reason = "7-bit Gray pointers of the elastic buffers, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane*.u_writer.ready*", "u_lane*.u_writer.marker_place_toggle*",
+          "u_lane*.u_writer.overflow_toggle*", "u_lane*.u_reader.lane_active*"]
+reason = "lane ready flag, writer error toggles and the core's lane active level"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.bridge_req*", "u_registers.u_bridge.bridge_ack*"]
+reason = "request and acknowledge levels of the four-phase register bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.reset_stage2*", "u_context.commit_state*", "u_registers.irq_level*"]
+reason = "core reset state, 2-bit Gray commit count and interrupt level into hclk"
+
+# hresetn is a synchronous input of the hclk domain everywhere else.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hresetn"]
+to     = ["u_registers.u_bridge.u_hresetn_sync.sync_stage1*"]
+reason = "the AHB reset level into the core's own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.request_region*", "u_ahb.request_offset*", "u_ahb.bridge_write*", "u_ahb.bridge_wdata*"]
+reason = "bridge address, write flag and write data, held while the request is high and taken once the core has synchronized it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_bridge.data*"]
+reason = "bridge read data, held while the acknowledge is high and taken once hclk has synchronized it"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+mode = "func"
