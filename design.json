@@ -32,25 +32,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.904, "target_ns": 0.904},
-    {"port": "lane_clk0", "period_ns": 10.85, "target_ns": 10.85},
-    {"port": "lane_clk1", "period_ns": 10.85, "target_ns": 10.85},
-    {"port": "lane_clk2", "period_ns": 10.85, "target_ns": 10.85},
-    {"port": "lane_clk3", "period_ns": 10.85, "target_ns": 10.85},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.904,
+      "target_ns": 0.904
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 10.85,
+      "target_ns": 10.85
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 10.85,
+      "target_ns": 10.85
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 10.85,
+      "target_ns": 10.85
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 10.85,
+      "target_ns": 10.85
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "lane_rst_n0", "active": "low", "sync": false},
-    {"port": "lane_rst_n1", "active": "low", "sync": false},
-    {"port": "lane_rst_n2", "active": "low", "sync": false},
-    {"port": "lane_rst_n3", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "lane_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "delavan_duc_tb",
     "files": [
-      "tb/*.sv"
+      "tb/duc_tb_ahb_master.sv",
+      "tb/duc_tb_lane_driver.sv",
+      "tb/duc_tb_output_monitor.sv",
+      "tb/delavan_duc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -58,7 +109,17 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=reprime",
+      "+test=errors",
+      "+test=symbols",
+      "+test=markers",
+      "+test=latency",
+      "+test=resets",
+      "+test=swap",
+      "+test=registers",
+      "+test=bridge"
     ]
   },
   "spec": "doc/specification.rst",
