@@ -87,7 +87,11 @@ module delavan_duc_tb;
   logic [21:0]  scan_in;
   logic [21:0]  scan_out;
 
-  assign hready  = hreadyout;
+  // hready is taken at the falling edge. A plain assign from hreadyout left
+  // the simulator deciding the slave's address phase on a stale hready. The
+  // value is the same, because hreadyout changes only after a rising edge.
+  initial hready = 1'b1;
+  always @(negedge hclk) hready = hreadyout;
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
