@@ -126,11 +126,11 @@ set_false_path -hold -from $acknowledge -to $acknowledge_sync
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_state -to $core_state_sync
 set_false_path -hold -from $core_state -to $core_state_sync
 
-# hresetn crosses into the core as a level through its own synchronizer.
-# The bound counts from the port and so takes in the 2 ns AHB input delay,
-# which keeps this path over it until hresetn is registered on hclk first.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports hresetn] -to $hresetn_sync
-set_false_path -hold -from [get_ports hresetn] -to $hresetn_sync
+# hresetn crosses into the core as a level, from its hclk register through
+# the core's own synchronizer.
+set hresetn_copy      [get_cells u_ahb.hclk_reset_n*]
+set_max_delay $crossing_bound -ignore_clock_latency -from $hresetn_copy -to $hresetn_sync
+set_false_path -hold -from $hresetn_copy -to $hresetn_sync
 
 # Address, write flag and write data stay unchanged while the request is
 # high, and the core takes them only after it has synchronized the request.

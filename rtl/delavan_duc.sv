@@ -549,6 +549,7 @@ module delavan_duc #(
   logic        bridge_ack;
   logic [31:0] bridge_rdata;
   logic        irq_level;
+  logic        hclk_reset_n;
 
   duc_ahb_slave u_ahb (
     .hclk            (hclk),
@@ -580,13 +581,14 @@ module delavan_duc #(
     .coef_write_en   (coef_write_en),
     .coef_write_addr (coef_write_addr),
     .coef_write_data (coef_write_data),
-    .coef_write_mask (coef_write_mask)
+    .coef_write_mask (coef_write_mask),
+    .hclk_reset_n    (hclk_reset_n)
   );
 
   duc_registers u_registers (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
-    .hresetn              (hresetn),
+    .hresetn              (hclk_reset_n),
     .bridge_req           (bridge_req),
     .bridge_write         (bridge_write),
     .bridge_addr          (bridge_addr),

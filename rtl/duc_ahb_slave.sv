@@ -32,7 +32,8 @@ module duc_ahb_slave (
   output logic        coef_write_en,
   output logic [5:0]  coef_write_addr,
   output logic [63:0] coef_write_data,
-  output logic [63:0] coef_write_mask
+  output logic [63:0] coef_write_mask,
+  output logic        hclk_reset_n
 );
 
   import duc_pkg::*;
@@ -261,6 +262,12 @@ module duc_ahb_slave (
       error_first  <= refuse || fail;
       error_second <= error_first;
     end
+  end
+
+  // The AHB reset leaves for the core from a register, so that its crossing
+  // is bounded from an hclk flop and not from the port's 2 ns input budget.
+  always_ff @(posedge hclk) begin
+    hclk_reset_n <= hresetn;
   end
 
   assign hreadyout = !(waiting || error_first);

@@ -83,12 +83,10 @@ scheme = "synchroniser"
 from   = ["u_core_reset.reset_stage2*", "u_context.commit_state*", "u_registers.irq_level*"]
 reason = "core reset state, 2-bit Gray commit count and interrupt level into hclk"
 
-# hresetn is a synchronous input of the hclk domain everywhere else.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["hresetn"]
-to     = ["u_registers.u_bridge.u_hresetn_sync.sync_stage1*"]
-reason = "the AHB reset level into the core's own synchronizer"
+from   = ["u_ahb.hclk_reset_n*"]
+reason = "the registered AHB reset level into the core's own synchronizer"
 
 [[crossing]]
 scheme = "qualified"
