@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module delavan_duc #(
-  parameter int MAC_COUNT = 12
+  parameter int MAC_COUNT = 10
 ) (
   // Lanes
   input  logic         lane_clk0,

@@ -1,0 +1,16 @@
+.. ----------------------------------------------------------------------------
+.. table.rst  -  run table of the Delavan-DUC
+.. ----------------------------------------------------------------------------
+
+=========
+Run table
+=========
+
+Each row is one run of the flow that decided something. Timing is at SS with
+5% OCV, from the flow's own report at the stage reached.
+
+===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
+Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells       Note
+===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
+01   12          placement  +15.3      0        n/a      n/a         n/a  80,796 syn  first synthesis, 47.8% util.
+===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
