@@ -1,0 +1,219 @@
+# ----------------------------------------------------------------------------
+# Makefile  -  Delavan-DUC implementation flow
+# ----------------------------------------------------------------------------
+
+DESIGN  := delavan_duc
+THREADS := 4
+
+BUILD   := build/flow
+RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
+LOGS    := $(BUILD)/logs/asap7/$(DESIGN)/base
+REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/base
+STAMPS  := $(BUILD)/stamps
+
+FLOW_HOME   ?= /opt/orfs/flow
+SIGNOFF_HOME = /opt/signoff
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-units floorplan place cts route gds signoff picture report-place \
+        check-floorplan ci-flow ci-early ci-equiv clean FORCE
+
+all: gds
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# RTL in the order of design.json, the package first
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+  RTL_FILES := rtl/duc_pkg.sv $(filter-out rtl/duc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+SDC     ?= constraints/$(DESIGN)_func.sdc
+SDC_ALL  = $(wildcard $(dir $(SDC))*.sdc)
+
+CLOCKS := core_clk, hclk, lane_clk0, lane_clk1, lane_clk2, lane_clk3
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Slow-corner cells of the three thresholds, then the macros' views
+THRESHOLDS := L R SL
+CELL_LIBS = $(foreach vt,$(THRESHOLDS), \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+SYNTH_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
+
+# Scan flops come in at the floorplan, and DFFHQx4 has none.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+FLOW_SCRIPTS := flow/config.mk $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl place_repair.tcl)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+         FLOW_VARIANT=base NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS)
+
+# ============================================================================
+# Content digests
+# ============================================================================
+
+# A stage reruns when the digest of its inputs changes. The digest file is
+# rewritten only then, so its date tells make whether the content changed.
+# $(call digest,files,words)
+define digest
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call digest,$(RTL_FILES) $(wildcard rtl/*.sv) $(SDC_ALL) tools/synth.tcl, \
+	  $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS))
+
+$(STAMPS)/floorplan.sha: $(RESULTS)/1_2_yosys.v FORCE
+	$(call digest,$(RESULTS)/1_2_yosys.v $(SDC_ALL) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(FLOW_HOME))
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	$(call digest,$(STAMPS)/floorplan.sha $(FLOW_SCRIPTS),)
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	$(call digest,$(STAMPS)/place.sha $(FLOW_SCRIPTS),)
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	$(call digest,$(STAMPS)/cts.sha $(FLOW_SCRIPTS),)
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha
+	$(call synthesize,$(DESIGN),$(addprefix $(CURDIR)/,$(RTL_FILES)),$(CURDIR)/$(SDC),$(CURDIR)/$(BUILD)/synth,$(CURDIR)/$(REPORTS))
+	mkdir -p $(RESULTS) $(LOGS)
+	echo "source $(CURDIR)/$(SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(call reference,$(DESIGN),$(addprefix $(CURDIR)/,$(RTL_FILES)),$(CURDIR)/$(BUILD)/synth/reference.v)
+	cp $(BUILD)/synth/$(DESIGN).v $@
+
+# Cells by unit, from a second run that keeps the top-level units apart
+UNITS := duc_lane duc_release duc_context duc_gain_ramp duc_engine duc_halfband1 duc_halfband2 \
+         duc_nco_mixer duc_combiner duc_ahb_slave duc_registers duc_reset_sync
+
+synth-units: $(REPORTS)/units/synth_cells.txt
+
+$(REPORTS)/units/synth_cells.txt: $(STAMPS)/synth.sha
+	$(call synthesize,$(DESIGN),$(addprefix $(CURDIR)/,$(RTL_FILES)),$(CURDIR)/$(SDC),$(CURDIR)/$(BUILD)/synth_units,$(CURDIR)/$(REPORTS)/units,SYNTH_UNITS="$(UNITS)")
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+floorplan: $(RESULTS)/2_floorplan.def
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(ORFS) do-1_synth do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.def $(REPORTS)/place_timing.txt
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(RESULTS)/4_cts.def
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.def
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# A DEF beside each saved stage
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$*_def.log 2>&1
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+report-place: $(REPORTS)/place_timing.txt
+
+$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl
+	ODB_FILE=$(CURDIR)/$< SDC_FILE=$(CURDIR)/$(RESULTS)/3_place.sdc REPORT_FILE=$(CURDIR)/$@ \
+	  LIBS="$(CELL_LIBS) $(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/report_timing.tcl > $(LOGS)/place_timing.log 2>&1 || { tail $(LOGS)/place_timing.log; exit 1; }
+	grep -E "^(wns|tns|worst|failing)" $@
+
+picture: $(REPORTS)/place.png
+
+$(REPORTS)/place.png: $(RESULTS)/3_place.def flow/picture.tcl
+	DEF_FILE=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
+
+check-floorplan: $(RESULTS)/3_place.def
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $< --config flow/config.mk
+
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN).toml
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Through global placement with the chains stitched: the constraints must
+# time every endpoint and match every object they name, the macros must be
+# placed legally, and every supply pin must reach the grid.
+ci-flow: $(RESULTS)/3_3_place_gp.def
+	ODB_FILE=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb SDC_FILE=$(CURDIR)/$(SDC) \
+	  LIBS="$(CELL_LIBS) $(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/check_layout.tcl > $(LOGS)/check_layout.log 2>&1; \
+	  status=$$?; grep -E "^(check|FAIL)" $(LOGS)/check_layout.log; exit $$status
+
+# The sign-off tool's early checks on the same layout: the constraints of
+# every mode, exceptions that match no path, and taps
+ci-early: $(RESULTS)/3_3_place_gp.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+# The stitched netlist after global placement against the RTL, in two
+# proofs: the synthesized netlist against the RTL, guided by the synthesis
+# stages, then the placed netlist against the synthesized one, register by
+# register. Both run with scan shift off and without the scan outputs.
+EQUIV_DIR  := $(BUILD)/equiv
+EQUIV_LIBS  = $(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MACRO_LIBS)))
+
+ci-equiv: $(RESULTS)/3_3_place_gp.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/rtl/reference $(EQUIV_DIR)/rtl/netlist $(EQUIV_DIR)/layout/golden $(EQUIV_DIR)/layout/netlist
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/rtl/stages
+	cp $(BUILD)/synth/reference.v $(BUILD)/synth/reference.v.boxes $(EQUIV_DIR)/rtl/reference/
+	ODB_FILE=$(CURDIR)/$(RESULTS)/1_synth.odb VERILOG_FILE=$(CURDIR)/$(EQUIV_DIR)/rtl/netlist/netlist.v \
+	  $(PNR_RUN) flow/export_netlist.tcl > $(LOGS)/export_synth_netlist.log 2>&1
+	cp $(EQUIV_DIR)/rtl/netlist/netlist.v $(EQUIV_DIR)/layout/golden/golden.v
+	ODB_FILE=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb VERILOG_FILE=$(CURDIR)/$(EQUIV_DIR)/layout/netlist/netlist.v \
+	  $(PNR_RUN) flow/export_netlist.tcl > $(LOGS)/export_place_netlist.log 2>&1
+	$(call prove,$(EQUIV_DIR)/rtl,equiv_rtl.yaml,$(CLOCKS),$(EQUIV_LIBS))
+	$(call prove,$(EQUIV_DIR)/layout,equiv_layout.yaml,$(CLOCKS),$(EQUIV_LIBS))
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,222 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl  -  22 scan chains by location, one clock domain each
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Chains of each clock, in scan port order
+set chains_of [dict create \
+  core_clk  {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} \
+  hclk      {16 17} \
+  lane_clk0 {18} \
+  lane_clk1 {19} \
+  lane_clk2 {20} \
+  lane_clk3 {21}]
+
+# ----------------------------------------------------------------------------
+# Tracing
+# ----------------------------------------------------------------------------
+
+proc net_source {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list cell $iterm]
+    }
+  }
+  return {}
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# The clock port behind a clock pin, through buffers, inverters and clock
+# gates (CLK of an ICG), so gated flops join their master clock's domain
+proc clock_port {net} {
+  global clock_of_net
+  set path {}
+  set port ""
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[info exists clock_of_net($name)]} {
+      set port $clock_of_net($name)
+      break
+    }
+    lappend path $name
+    lassign [net_source $net] kind source
+    if {$kind eq "port"} {
+      set port [$source getName]
+      break
+    }
+    if {$kind ne "cell"} {
+      break
+    }
+    set inst [$source getInst]
+    set gate_clock [$inst findITerm CLK]
+    if {$gate_clock ne "NULL"} {
+      set net [$gate_clock getNet]
+      continue
+    }
+    set inputs [signal_inputs $inst]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  foreach name $path {
+    set clock_of_net($name) $port
+  }
+  return $port
+}
+
+# ----------------------------------------------------------------------------
+# Flops by domain
+# ----------------------------------------------------------------------------
+
+set flops_of [dict create]
+set unclocked {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $chains_of $port]} {
+    lappend unclocked [$inst getName]
+    continue
+  }
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend flops_of $port [list $inst $x $y]
+}
+if {[llength $unclocked] > 0} {
+  utl::error FLW 930 "[llength $unclocked] scan flops reach no chain clock, such as [lindex $unclocked 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+
+# A domain is cut into equal vertical strips, one a chain, west to east. Each
+# chain runs north through the west half of its strip and back south through
+# the east half, row band by row band, so both of its ports can sit on the
+# south edge.
+set ::band 2.16
+
+proc serpentine {flops ascending} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {int($y / $::band)}]
+    set along [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $row $along $flop]
+  }
+  set order [expr {$ascending ? "-increasing" : "-decreasing"}]
+  set keyed [lsort -real -index 1 $order $keyed]
+  set keyed [lsort -integer -index 0 $order $keyed]
+  return [lmap entry $keyed {lindex $entry 2}]
+}
+
+proc chain_order {flops} {
+  set flops [lsort -real -index 1 $flops]
+  set half  [expr {[llength $flops] / 2}]
+  return [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] 1] \
+                 [serpentine [lrange $flops $half end] 0]]
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {flop} {
+  set pin [$flop findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName].scan_q"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# The RTL ties every scan output low. The tie cell is found behind the
+# port (and a port buffer, if any), the pin that it feeds moves to the last
+# flop of the chain, and a tie left without loads goes.
+proc drive_scan_output {name net} {
+  set sink [[ord::get_db_block] findBTerm $name]
+  set tie_net [$sink getNet]
+  while {1} {
+    lassign [net_source $tie_net] kind source
+    if {$kind ne "cell"} {
+      utl::error FLW 931 "$name is not driven by a tie cell"
+    }
+    set inst [$source getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      break
+    }
+    set inputs [signal_inputs $inst]
+    if {[llength $inputs] != 1} {
+      utl::error FLW 932 "$name is driven by [$inst getName], not by a tie cell"
+    }
+    set sink [lindex $inputs 0]
+    set tie_net [$sink getNet]
+  }
+  $sink disconnect
+  $sink connect $net
+  if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+set stitched 0
+dict for {port chains} $chains_of {
+  if {![dict exists $flops_of $port]} {
+    utl::error FLW 933 "no scan flop is clocked by $port"
+  }
+  set flops [lsort -real -index 1 [dict get $flops_of $port]]
+  set count [llength $chains]
+  set total [llength $flops]
+  foreach chain $chains index [lsearch -all $chains *] {
+    set first [expr {$index * $total / $count}]
+    set last  [expr {($index + 1) * $total / $count - 1}]
+    set order [lmap flop [chain_order [lrange $flops $first $last]] {lindex $flop 0}]
+
+    # A chain must not end on a synchronizer's first stage.
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [string match *sync_stage1* [[lindex $order $end] getName]]} {
+      incr end -1
+    }
+    set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order $end+1 end] [list [lindex $order $end]]]
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [output_net $flop]
+    }
+    drive_scan_output "scan_out\[$chain\]" $previous
+    puts "Scan chain $chain: [llength $order] flops on $port"
+    incr stitched [llength $order]
+  }
+}
+puts "Scan stitch: $stitched flops in [llength [concat {*}[dict values $chains_of]]] chains"
