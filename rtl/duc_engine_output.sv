@@ -104,7 +104,19 @@ module duc_engine_output #(
 
   assign release_index  = slot_index[release_carrier][release_odd];
   assign release_issued = slot_issued[release_carrier][release_odd];
-  assign release_value  = mac_value[release_index];
+
+  // The index field reaches 15, so the results are padded with zeros beyond
+  // MAC_COUNT. A plain read past the array would give an unknown value.
+  logic [15:0][31:0] mac_value_padded;
+
+  always_comb begin
+    mac_value_padded = '0;
+    for (int m = 0; m < MAC_COUNT; m++) begin
+      mac_value_padded[m] = mac_value[m];
+    end
+  end
+
+  assign release_value = mac_value_padded[release_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
