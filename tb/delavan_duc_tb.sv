@@ -1054,7 +1054,8 @@ module delavan_duc_tb;
       check_errors(32'h0, 32'h0, 1'b1);
     endtask
 
-    // Marker faults on the workload stream, which leave the outputs unchanged
+    // Marker and control-word faults on the workload stream, which leave the
+    // outputs unchanged
     task test_markers();
       int          offsets [4];
       logic [35:0] word;
@@ -1082,6 +1083,18 @@ module delavan_duc_tb;
       word = lane_word(3, release_marker_edge[3] + multiframe_words + 60);
       word[31:24] = CODE_MARKER;
       lane_override(3, release_marker_edge[3] + multiframe_words + 60, word);
+
+      // One bad control word per lane, in a frame with no boundary or symbol
+      // start, so that each lane's ERROR.CONTROL bit has this cause alone
+      for (int n = 0; n < 4; n++) begin
+        longint fault_edge;
+        fault_edge = release_marker_edge[n] + 3 * (10 + 7 * n);
+        word = lane_word(n, fault_edge);
+        if (n % 2 == 0) word[32] = 1'b0;
+        else word[31:24] = 8'h5C;
+        lane_override(n, fault_edge, word);
+      end
+      required |= 32'hF << ERROR_CONTROL;
 
       check_release(4'hF);
       u_monitor.wait_index(case_expected, release_strobe + fixed_delay + 400 + 5 * case_expected + 2000);
@@ -1565,7 +1578,44 @@ module delavan_duc_tb;
       strobe_once(off_count);
       wait_cycles(200);
       check_read(REG_ERROR, 32'h1 << ERROR_STROBE, 32'hFFFF_FFFF, "ERROR.STROBE");
+      reg_write(REG_ERROR, 32'hFFFF_FFFF);
+
+      // A strobe at the start of a basic frame that does not start a multiframe
+      off_count = release_strobe + ((core_cycle + 100 - release_strobe) / 36) * 36;
+      if ((off_count - release_strobe) % 2304 == 0) off_count += 36;
+      strobe_once(off_count);
+      wait_until_cycle(off_count + 100);
+      check_read(REG_ERROR, 32'h1 << ERROR_STROBE, 32'hFFFF_FFFF, "ERROR.STROBE on a basic frame");
       check_frame();
+      stop_block();
+      reg_write(REG_ERROR, 32'hFFFF_FFFF);
+
+      // Multiframe of three units: strobes one and two units after an aligned one
+      reg_write(REG_MULTIFRAME, 32'h3);
+      multiframe_frames = 3 * 64;
+      multiframe_cycles = 3 * 2304;
+      reg_write(REG_CONTROL, CONTROL_ARM);
+      release_strobe     = core_cycle + 100;
+      release_read_cycle = release_strobe + 50 + 3;
+      u_monitor.expect_release(release_strobe, fixed_delay + 50, 1'b0, 0, multiframe_cycles, 0);
+      u_monitor.latency_pending = 1'b0;
+      for (int n = 0; n < 4; n++) u_monitor.zero_from[n] = 0;
+      strobe_period = multiframe_cycles;
+      strobe_next   = release_strobe;
+      wait_until_cycle(release_read_cycle + 60);
+      check_read(REG_ERROR, 32'hF << ERROR_LANE_LOST, 32'hFFFF_FFFF, "ERROR at a release of three units");
+      reg_write(REG_ERROR, 32'hFFFF_FFFF);
+      wait_until_cycle(release_strobe + multiframe_cycles + 100);
+      check_read(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "strobe on a multiframe of three units");
+      for (int units = 1; units < 3; units++) begin
+        off_count = release_strobe + multiframe_cycles + units * 2304;
+        strobe_once(off_count);
+        wait_until_cycle(off_count + 100);
+        check_read(REG_ERROR, 32'h1 << ERROR_STROBE, 32'hFFFF_FFFF,
+                   $sformatf("ERROR.STROBE %0d units after a multiframe start", units));
+        reg_write(REG_ERROR, 32'hFFFF_FFFF);
+        check_frame();
+      end
       stop_block();
     endtask
 
@@ -1587,6 +1637,40 @@ module delavan_duc_tb;
       join
     endtask
 
+    // Bridged accesses in one pipelined burst, each read right after a write
+    // to another register or a read of another value
+    task back_to_back();
+      logic [15:0] addr  [13];
+      bit          write [13];
+      logic [31:0] value [13];
+      reg_write(REG_LATENCY, 32'h0000_0A5A);
+      reg_write(REG_MULTIFRAME, 32'h1);
+      addr  = '{WINDOW_RAMP + 16'h0040, REG_LATENCY, REG_LATENCY, WINDOW_RAMP + 16'h0040,
+                WINDOW_RAMP + 16'h0044, REG_LATENCY, REG_MULTIFRAME, WINDOW_RAMP + 16'h0044,
+                REG_ID, REG_MULTIFRAME, REG_FIXED_DELAY, REG_MULTIFRAME, REG_LATENCY};
+      write = '{1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 1, 0};
+      value = '{32'h1357_2468, 32'h0000_0A5A, 32'h0000_0BCD, 32'h1357_2468,
+                32'h0ACE_1357, 32'h0000_0BCD, 32'h0000_0005, 32'h0ACE_1357,
+                BLOCK_ID, 32'h0000_0005, fixed_delay, 32'h0000_0001, 32'h0000_0BCD};
+      foreach (addr[i]) begin
+        u_ahb.burst_addr[i]  = addr[i];
+        u_ahb.burst_write[i] = write[i];
+        u_ahb.burst_wdata[i] = write[i] ? value[i] : 32'h0;
+        u_ahb.burst_size[i]  = 3'd2;
+        u_ahb.burst_trans[i] = 2'b10;
+        u_ahb.burst_error[i] = 1'b1;
+      end
+      ahb_burst(13, 1'b0);
+      foreach (addr[i]) begin
+        if (u_ahb.burst_error[i] || u_ahb.burst_waits[i] < 4)
+          fail($sformatf("back-to-back access %0d to %04h: error %b after %0d wait states", i, addr[i],
+                         u_ahb.burst_error[i], u_ahb.burst_waits[i]));
+        else if (!write[i] && u_ahb.burst_rdata[i] !== value[i])
+          fail($sformatf("back-to-back read %0d of %04h: %08h, expected %08h", i, addr[i],
+                         u_ahb.burst_rdata[i], value[i]));
+      end
+    endtask
+
     task test_bridge();
       logic [31:0] data;
       bit          error;
@@ -1597,6 +1681,7 @@ module delavan_duc_tb;
       reg_write(WINDOW_RAMP + 16'h0014, 32'h0000_1111);
       reg_write(WINDOW_RAMP + 16'h001C, 32'h0000_2222);
       reg_write(WINDOW_RAMP + 16'h0024, 32'h0000_3333);
+      back_to_back();
 
       // Accesses during a core reset
       core_rst_n = 1'b0;
@@ -1725,6 +1810,27 @@ module delavan_duc_tb;
         if (error || data !== 32'h0000_0500 + i)
           fail($sformatf("read after the stop (%0d): error %b data %08h", i, error, data));
       end
+
+      // Stop core_clk as a read completes, before the core drops its
+      // acknowledge: the next access must wait for the fall and time out
+      reg_write(REG_LATENCY, 32'h0000_0707);
+      fork
+        ahb_read(REG_ID, data, error);
+        begin
+          @(u_ahb.address_taken);
+          @(posedge hreadyout);
+          core_hold = 1'b1;
+        end
+      join
+      if (error || data !== BLOCK_ID)
+        fail($sformatf("read before the held acknowledge: error %b data %08h", error, data));
+      ahb_transfer(REG_LATENCY, 1'b0, 32'h0, 3'd2, data, error, waits);
+      if (!error || data !== '0 || waits < 60)
+        fail($sformatf("read with the acknowledge held: error %b data %08h after %0d wait states",
+                       error, data, waits));
+      #200;
+      core_hold = 1'b0;
+      read_until_okay(REG_LATENCY, 32'h0000_0707, "LATENCY after the held acknowledge");
       read_until_okay(REG_ID, BLOCK_ID, "ID at the end");
     endtask
 

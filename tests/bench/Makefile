@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-BUILD   := $(ROOT)/build/tb
+BUILD   ?= $(ROOT)/build/tb2
 THREADS := 2
 PERIOD  := 0.904
 
