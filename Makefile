@@ -21,7 +21,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-units floorplan place cts route gds signoff picture report-place \
-        check-floorplan ci-flow ci-early ci-equiv clean FORCE
+        check-floorplan ci ci-flow ci-early ci-equiv clean FORCE
 
 all: gds
 
@@ -214,6 +214,23 @@ ci-equiv: $(RESULTS)/3_3_place_gp.odb
 	  $(PNR_RUN) flow/export_netlist.tcl > $(LOGS)/export_place_netlist.log 2>&1
 	$(call prove,$(EQUIV_DIR)/rtl,equiv_rtl.yaml,$(CLOCKS),$(EQUIV_LIBS))
 	$(call prove,$(EQUIV_DIR)/layout,equiv_layout.yaml,$(CLOCKS),$(EQUIV_LIBS))
+
+# The landing check. The function checks come first, then the placed design
+# is held to the floorplan targets, proved equal to the RTL, and its
+# constraints judged early in every mode.
+SIGNOFF_CORES := 8
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	python3 tests/model/test_model.py
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory ci-flow
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --config flow/config.mk
+	FLOW_HOME=$(FLOW_HOME) python3 tests/floorplan/run_test.py $(RESULTS)/3_place.def --config flow/config.mk
+	$(MAKE) --no-print-directory ci-equiv
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci-early
 
 clean:
 	rm -rf $(BUILD)
