@@ -13,4 +13,5 @@ Each row is one run of the flow that decided something. Timing is at SS with
 Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells       Note
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
 01   12          placement  +15.3      0        n/a      n/a         n/a  80,796 syn  first synthesis, 47.8% util.
+02   10          placement  +18.0      0        n/a      n/a         n/a  82,323      56.00% util., 22 chains
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
