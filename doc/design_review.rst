@@ -2,9 +2,9 @@
 .. design_review.rst  -  findings of the plan's reviews and their tests
 .. ----------------------------------------------------------------------------
 
-======================
+=======================
 Delavan-DUC plan review
-======================
+=======================
 
 1 Method
 ========
@@ -36,16 +36,16 @@ O2      medium    Old-profile jobs in flight at a boundary read   Each job takes
                                                                   issue (specification 6.2).
 O3      medium    ``ant_mark`` marked multiframes, which never    A symbol-start bit in every control word;        top bench ``test=symbols`` over symbols of
                   line up with NR symbols.                        the mark follows carrier 0 (specification 8.2).  1,112 and 1,096 samples
-O4      low       A swap without a copy brings back old entries.  Swap status bit, ERROR on shadow writes while    top bench ``test=registers`` (two commits,
-                                                                  a commit is pending, and the rewrite rule        a shadow write while pending)
+O4      low       A swap without a copy brings back old entries.  Swap status bit, ERROR on shadow writes while    top bench ``test=registers``, ``test=swap`` (two
+                                                                  a commit is pending, and the rewrite rule        commits, a shadow write while pending)
                                                                   (specification 11).
 L1      high      Re-prime exceeded 72 cycles at 9 MACs.          Oldest-first taps, one word of prefetch per      engine unit bench at every ``MAC_COUNT``,
                                                                   MAC, and a measured bound at every               ``FIGURE reprime_cycles`` in ``test=reprime``
                                                                   ``MAC_COUNT`` (specification 6.2, 6.4).
-L2      high      A core reset stalls or replays bridged          The core's reset state crosses to hclk, both     top bench ``test=resets``, control unit bench
+L2      high      A core reset stalls or replays bridged          The core's reset state crosses to hclk, both     top bench ``test=bridge``, control unit bench
                   accesses.                                       halves restart together, ERROR during a reset
                                                                   and on timeout (specification 9).
-L3      medium    A lane reset replays stale samples unseen.      Lane ready crosses to the core, zeros and idle   top bench ``test=lane_reset``, input-path unit
+L3      medium    A lane reset replays stale samples unseen.      Lane ready crosses to the core, zeros and idle   top bench ``test=resets``, input-path unit
                                                                   words while the lane is out, an error bit, and   bench
                                                                   rejoin at the next armed release (5.2).
 L4      medium    The first AHB transfer after ``hresetn`` was    ``hresetn`` is a synchronous reset of the hclk   top bench ``test=resets``, control unit bench
@@ -74,20 +74,20 @@ design as built.
 Case    Severity  Failing case                                    Fix, or reason for none                          Covered by
 ======  ========  ==============================================  ===============================================  ==============================================
 R1      high      A boundary in an odd basic frame breaks a       Boundary and symbol-start bits are accepted      model case ``errors``, top bench
-                  ratio-16 carrier: its first new sample comes a  only in even frames, and flagged and ignored     ``test=errors``, input-path unit bench
+                  ratio-16 carrier: its first new sample comes a  only in even frames, and flagged and ignored     ``test=errors`` and ``test=markers``
                   frame late, or four outputs meet a cadence of   elsewhere (specification 3.2).
                   two.
-R2      high      A bank swap at the strobe can split one         The strobe only makes the swap due. The bank     top bench ``test=bank_swap``, input-path unit
+R2      high      A bank swap at the strobe can split one         The strobe only makes the swap due. The bank     top bench ``test=swap``, input-path unit
                   frame's boundaries between two profile sets.    select changes at lane 0's next control-word     bench
                                                                   read (specification 11.2).
 R3      high      After a timeout without a reset, the toggle     A four-phase level handshake, ERROR until both   control unit bench (stopped core clock), top
-                  bridge acknowledges an access that never        halves are idle, and late acknowledges           bench ``test=resets``
+                  bridge acknowledges an access that never        halves are idle, and late acknowledges           bench ``test=bridge``
                   happened.                                       discarded (specification 9).
 R4      medium    A reset asserted near an edge writes a wrong    Only SRAM write enables are reset, so an         reasoning on the register structure; the
                   SRAM word.                                      interrupted write reaches its own word or none   reset runs of the top bench cannot show a
                                                                   (specification 2.2).                             metastable capture
 R5      medium    With 192-word multiframes the fill level can    At the release the reader takes the wrap bit     input-path unit bench, top bench
-                  read 64 too high.                               of the synchronized write pointer, so the fill   ``test=fill`` (release in the second
+                  read 64 too high.                               of the synchronized write pointer, so the fill   ``test=workload`` (release in the second
                                                                   counts from the marker's pointer (5.2).          multiframe)
 R6      medium    Halfband history at a context change was        Only the channel filter has contexts. The        reference model, top bench ``test=reprime``
                   undefined.                                      halfband lines run on unchanged (section 7).

@@ -52,16 +52,16 @@ Antenna output                245.76 Msps         2 valid cycles in 9
 
 The block has six clocks. Each clock has its own reset and its own domain.
 
-===============  ================  ===================  ==============  ====================================
-Clock            Frequency         Uncertainty          Reset           Domain
-===============  ================  ===================  ==============  ====================================
-``core_clk``     1105.92 MHz       27 ps setup, 8 ps    ``core_rst_n``  everything between the buffers and
-                 (904 ps)          hold                                 the output, registers, ramp writes
-``lane_clk0-3``  92.16 MHz         300 ps               ``lane_rst_n0``  write side of each lane's elastic
-                 (10.85 ns)                             to ``_n3``      buffer
-``hclk``         250 MHz (4 ns)    120 ps               ``hresetn``     AHB slave, bridge hclk half,
-                                                                        profile and coefficient writes
-===============  ================  ===================  ==============  ====================================
+=================  ================  ===================  ================  ====================================
+Clock              Frequency         Uncertainty          Reset             Domain
+=================  ================  ===================  ================  ====================================
+``core_clk``       1105.92 MHz       27 ps setup, 8 ps    ``core_rst_n``    everything between the buffers and
+                   (904 ps)          hold                                   the output, registers, ramp writes
+``lane_clk0`` to   92.16 MHz         300 ps               ``lane_rst_n0``   write side of each lane's elastic
+``lane_clk3``      (10.85 ns)                             to ``_n3``        buffer
+``hclk``           250 MHz (4 ns)    120 ps               ``hresetn``       AHB slave, bridge hclk half,
+                                                                            profile and coefficient writes
+=================  ================  ===================  ================  ====================================
 
 The lane clocks are frequency-locked to the core through SyncE, so exactly 12
 core cycles pass for each lane word on average. Their phase is unknown and
@@ -87,24 +87,24 @@ The table gives what a reset of one domain alone does, and its minimum
 length. Each minimum covers the reset synchronizer, the synchronous clear of
 the domain and the crossing that tells the other domains.
 
-===============  =================================================  ====================
-Reset            Effect of this reset alone                         Minimum low time
-===============  =================================================  ====================
-``core_rst_n``   Clears the data path, the release, the registers   20 ns (23 core
-                 and the core half of the bridge. Running stops.    cycles, 5 hclk
-                 A bridged access in progress or started during     cycles)
-                 the reset ends with ERROR. Lanes keep writing and
-                 rejoin at the next armed release.
-``lane_rst_nN``  Clears lane N's writer. Lane N's ready flag        4 lane cycles
-                 falls, the core feeds zero samples and idle        (43.4 ns)
-                 control words for its carriers and sets
-                 ``ERROR.LANE_LOST[N]``. The lane rejoins at the
-                 next armed release after its first marker.
-``hresetn``      Clears the AHB slave, the hclk half of the bridge  4 hclk cycles
-                 and the write staging. The core half of the bridge  (16 ns)
-                 returns to idle. Registers and the data path are
-                 unchanged.
-===============  =================================================  ====================
+=================  =================================================  ====================
+Reset              Effect of this reset alone                         Minimum low time
+=================  =================================================  ====================
+``core_rst_n``     Clears the data path, the release, the registers   20 ns (23 core
+                   and the core half of the bridge. Running stops.    cycles, 5 hclk
+                   A bridged access in progress or started during     cycles)
+                   the reset ends with ERROR. Lanes keep writing and
+                   rejoin at the next armed release.
+``lane_rst_nN``    Clears lane N's writer. Lane N's ready flag        4 lane cycles
+                   falls, the core feeds zero samples and idle        (43.4 ns)
+                   control words for its carriers and sets
+                   ``ERROR.LANE_LOST[N]``. The lane rejoins at the
+                   next armed release after its first marker.
+``hresetn``        Clears the AHB slave, the hclk half of the bridge  4 hclk cycles
+                   and the write staging. The core half of the        (16 ns)
+                   bridge returns to idle. Registers and the data
+                   path are unchanged.
+=================  =================================================  ====================
 
 No port accepts a transfer while the logic behind it is in reset. During
 ``hresetn`` the slave drives ``hreadyout`` high and ``hresp`` OKAY and
@@ -589,10 +589,12 @@ A bridged access ends with ERROR in these cases:
 1. The core is in reset when the access starts, or enters reset during it
    (the core's reset state crosses to hclk).
 2. No acknowledge arrives within 64 hclk cycles (timeout).
-3. The hclk half is recovering from case 1 or 2. After ERROR it drops the
-   request and answers every bridged access with ERROR until it sees the
-   acknowledge low and the core out of reset. A late acknowledge of the
-   timed-out access is discarded and completes nothing.
+3. The hclk half is recovering from case 1 or 2. After a timeout it keeps
+   the request high until the late acknowledge arrives or a core reset is
+   seen, and only then drops it, because a request dropped earlier could stay
+   in a stopped core and its acknowledge would complete a later access. It
+   answers every bridged access with ERROR until it sees the acknowledge low
+   and the core out of reset. The late acknowledge completes nothing.
 
 A write that ends with ERROR by timeout may or may not have been performed. A
 read that ends with ERROR returns zero data. After its own reset the core
@@ -607,21 +609,21 @@ Every crossing is bounded at 720 ps by ``set_max_delay`` with
 ``-ignore_clock_latency`` and a false path for hold. No clock groups are
 used.
 
-=================================  ===========  ==============================
-Crossing                           Direction    Scheme
-=================================  ===========  ==============================
-Write pointer, 7-bit Gray          lane to core two-stage synchronizer, per lane
-Read pointer, 7-bit Gray           core to lane two-stage synchronizer, per lane
-Lane ready, error event toggles    lane to core two-stage synchronizers
-Lane active                        core to lane two-stage synchronizer
-Bridge request and acknowledge     both         two-stage synchronizers
-Bridge address, data, read data    both         held stable, qualified
-Core reset state                   core to hclk two-stage synchronizer
-Commit state, 2-bit Gray           core to hclk two-stage synchronizer
-Interrupt request                  core to hclk two-stage synchronizer
-hresetn                            hclk to core two-stage synchronizer
-Resets                             to each      reset synchronizers
-=================================  ===========  ==============================
+=================================  ==============  ==================================
+Crossing                           Direction       Scheme
+=================================  ==============  ==================================
+Write pointer, 7-bit Gray          lane to core    two-stage synchronizer, per lane
+Read pointer, 7-bit Gray           core to lane    two-stage synchronizer, per lane
+Lane ready, error event toggles    lane to core    two-stage synchronizers
+Lane active                        core to lane    two-stage synchronizer
+Bridge request and acknowledge     both            two-stage synchronizers
+Bridge address, data, read data    both            held stable, qualified
+Core reset state                   core to hclk    two-stage synchronizer
+Commit state, 2-bit Gray           core to hclk    two-stage synchronizer
+Interrupt request                  core to hclk    two-stage synchronizer
+hresetn, registered on hclk        hclk to core    two-stage synchronizer
+Resets                             to each         reset synchronizers
+=================================  ==============  ==================================
 
 Each Gray bus keeps its source register and its first synchronizer stage
 beside its input buffer macro, so that its delay stays under 720 ps and its
@@ -801,27 +803,27 @@ element is fixed from the release. Cycle numbers below count from R, the
 cycle in which the reader presents the read address of the lane word that
 the element comes from (section 5.2).
 
-=================  ===========================  ========================================
-Stream             Cycle of the element         Fields
-=================  ===========================  ========================================
-Lane word          R + 2 (lane output register) word, control flag
-Entry              R + 3 (context manager)      carrier, kind (new sample or second
-                                                half), I, Q, ratio, coef block, context,
-                                                prime, new-profile, symbol-start,
-                                                restart, gain, ramp mode
-Gain               R + 7 (gain stage)           the entry with the scaled I and Q, less
-                                                gain and ramp mode
-Channel filter     R + 40 and R + 41 (engine)   carrier, I, Q, new-profile,
-                                                symbol-start, restart
-Halfband 1         fixed frame schedule         carrier, I, Q, new-profile,
-                                                symbol-start, restart
-Halfband 2         fixed latency                antenna, I and Q of both carriers,
-                                                new-profile and restart of each,
-                                                symbol-start
-NCO                17 cycles                    antenna, x16 and y16 (20 bits) of
-                                                both carriers, symbol-start,
-                                                restart
-=================  ===========================  ========================================
+=================  ============================  ========================================
+Stream             Cycle of the element          Fields
+=================  ============================  ========================================
+Lane word          R + 2 (lane output register)  word, control flag
+Entry              R + 3 (context manager)       carrier, kind (new sample or second
+                                                 half), I, Q, ratio, coef block, context,
+                                                 prime, new-profile, symbol-start,
+                                                 restart, gain, ramp mode
+Gain               R + 7 (gain stage)            the entry with the scaled I and Q, less
+                                                 gain and ramp mode
+Channel filter     R + 40 and R + 41 (engine)    carrier, I, Q, new-profile,
+                                                 symbol-start, restart
+Halfband 1         fixed frame schedule          carrier, I, Q, new-profile,
+                                                 symbol-start, restart
+Halfband 2         fixed latency                 antenna, I and Q of both carriers,
+                                                 new-profile and restart of each,
+                                                 symbol-start
+NCO                17 cycles                     antenna, x16 and y16 (20 bits) of
+                                                 both carriers, symbol-start,
+                                                 restart
+=================  ============================  ========================================
 
 Each carrier has exactly one entry per basic frame while running, in cycle
 R(c) + 3. The prime flag of an entry is set only on its first new-profile

@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst  -  first synthesis and the choice of MAC_COUNT
 .. ----------------------------------------------------------------------------
 
-================================================
+===================================================
 Run 01: first synthesis and the choice of MAC_COUNT
-================================================
+===================================================
 
 The whole RTL was synthesized for the first time at the default
 ``MAC_COUNT`` of 12, with the func constraints at 904 ps and the SS Liberty of

@@ -2,9 +2,9 @@
 .. r02_placement.rst  -  placement at MAC_COUNT 10
 .. ----------------------------------------------------------------------------
 
-================================
+=================================
 Run 02: placement at MAC_COUNT 10
-================================
+=================================
 
 The design with ``MAC_COUNT`` 10 went through synthesis, the floorplan, the
 scan swap, global placement with chain stitching, repair and detailed
