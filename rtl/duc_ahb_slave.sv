@@ -117,7 +117,12 @@ module duc_ahb_slave (
 
   assign accept_profile = taken && aligned && hwrite && in_shadow && !pending;
   assign accept_coef    = taken && aligned && hwrite && in_coef;
-  assign accept_bridge  = taken && aligned && bridged && core_up && !recovering;
+  logic recovered;
+
+  // Recovery ends in the cycle in which its condition holds, so an access in
+  // the first cycle after the synchronizers is taken.
+  assign recovered      = !recovering || (!bridge_req && !ack_seen);
+  assign accept_bridge  = taken && aligned && bridged && core_up && recovered;
   assign refuse         = taken && !(accept_profile || accept_coef || accept_bridge);
 
   // --------------------------------------------------------------------------
