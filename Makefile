@@ -17,10 +17,11 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 
 include tools/tools.mk
+include tools/resets.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-units floorplan place cts route gds signoff picture report-place \
+.PHONY: all synth synth-units floorplan place cts grt route gds signoff picture report-place \
         check-floorplan ci ci-flow ci-early ci-equiv clean FORCE
 
 all: gds
@@ -58,7 +59,12 @@ SYNTH_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
 # Scan flops come in at the floorplan, and DFFHQx4 has none.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-FLOW_SCRIPTS := flow/config.mk $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl place_repair.tcl)
+# The stages through placement read config.mk only up to its clock tree
+# section, so that settings of the later stages leave the placement standing.
+PLACE_CONFIG  := $(STAMPS)/config_place.mk
+FLOW_SCRIPTS  := $(PLACE_CONFIG) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl place_repair.tcl)
+CTS_SCRIPTS   := flow/config.mk $(addprefix flow/,parasitics.tcl clock_report.tcl cts.tcl post_cts.tcl) $(TOOL_HOOKS)
+ROUTE_SCRIPTS := flow/route.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
@@ -77,21 +83,25 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
+$(PLACE_CONFIG): FORCE
+	@mkdir -p $(STAMPS)
+	@perl -0pe 's/\n+# =+\n# Clock tree\n.*\z/\n/s' flow/config.mk > $@
+
 $(STAMPS)/synth.sha: FORCE
 	$(call digest,$(RTL_FILES) $(wildcard rtl/*.sv) $(SDC_ALL) tools/synth.tcl, \
 	  $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS))
 
-$(STAMPS)/floorplan.sha: $(RESULTS)/1_2_yosys.v FORCE
+$(STAMPS)/floorplan.sha: $(RESULTS)/1_2_yosys.v $(PLACE_CONFIG) FORCE
 	$(call digest,$(RESULTS)/1_2_yosys.v $(SDC_ALL) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(FLOW_HOME))
 
-$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha $(PLACE_CONFIG) FORCE
 	$(call digest,$(STAMPS)/floorplan.sha $(FLOW_SCRIPTS),)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	$(call digest,$(STAMPS)/place.sha $(FLOW_SCRIPTS),)
+	$(call digest,$(STAMPS)/place.sha $(CTS_SCRIPTS),)
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	$(call digest,$(STAMPS)/cts.sha $(FLOW_SCRIPTS),)
+	$(call digest,$(STAMPS)/cts.sha $(ROUTE_SCRIPTS),)
 
 FORCE:
 
@@ -139,15 +149,26 @@ cts: $(RESULTS)/4_cts.def
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
+# Global routing stands alone, so that its overflow and timing can be judged
+# before the detailed router starts.
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
 route: $(RESULTS)/5_route.def
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-gds: $(RESULTS)/6_final.gds
+gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(REPORTS)/route.png
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
+
+# The final report writes the final DEF beside the database.
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
+	@test -f $@
 
 # A DEF beside each saved stage
 $(RESULTS)/%.def: $(RESULTS)/%.odb
@@ -171,10 +192,14 @@ $(REPORTS)/place.png: $(RESULTS)/3_place.def flow/picture.tcl
 	DEF_FILE=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
 
+$(REPORTS)/route.png: $(RESULTS)/6_final.def flow/picture.tcl
+	DEF_FILE=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || { tail $(LOGS)/route_picture.log; exit 1; }
+
 check-floorplan: $(RESULTS)/3_place.def
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $< --config flow/config.mk
 
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	signoff run signoff/$(DESIGN).toml
 
 # ============================================================================
@@ -224,6 +249,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 	python3 tests/model/test_model.py
+	$(MAKE) --no-print-directory reset-test
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory ci-flow
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --config flow/config.mk
