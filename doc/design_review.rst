@@ -42,7 +42,7 @@ O4      low       A swap without a copy brings back old entries.  Swap status bi
 L1      high      Re-prime exceeded 72 cycles at 9 MACs.          Oldest-first taps, one word of prefetch per      engine unit bench at every ``MAC_COUNT``,
                                                                   MAC, and a measured bound at every               ``FIGURE reprime_cycles`` in ``test=reprime``
                                                                   ``MAC_COUNT`` (specification 6.2, 6.4).
-L2      high      A core reset stalls or replays bridged          The core's reset state crosses to hclk, both     top bench ``test=bridge``, control unit bench
+L2      high      A core reset stalls or replays bridged          The core's reset state crosses to hclk, both     top bench ``test=bridge``, reset test case 2
                   accesses.                                       halves restart together, ERROR during a reset
                                                                   and on timeout (specification 9).
 L3      medium    A lane reset replays stale samples unseen.      Lane ready crosses to the core, zeros and idle   top bench ``test=resets``, input-path unit
