@@ -163,7 +163,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(REPORTS)/route.png
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final.tcl
 	$(ORFS) do-finish do-gds
 
 # The final report writes the final DEF beside the database.

@@ -83,3 +83,49 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/place_repair.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# From the tree on, every step times the slow and the fast corner, and wire
+# values come from parasitics.tcl. Placement stays at the slow corner alone,
+# so these apply only to the flow's steps of stages 4 to 6.
+LATE_STEPS := $(filter do-cts do-grt do-route do-finish do-4_% do-5_% do-6_%,$(MAKECMDGOALS))
+
+ifneq ($(LATE_STEPS),)
+  export CORNERS               = slow fast
+  export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+  export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+  export LAYER_PARASITICS_FILE = $(FLOW_CONFIG_DIR)/parasitics.tcl
+  export SKIP_REPORT_METRICS   = 1
+endif
+
+# SLVT buffers keep the insertion delay of the core tree within 350 ps. The
+# skew bound leaves room for the SRAM taps within the 80 ps of every sink.
+export CTS_BUF_LIST  = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                       BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_MAX_SKEW  = 30
+
+# SRAM clock pins are tapped from the register tree, 40 ps ahead of the
+# registers' mean at SS, within 70 ps of the latest sink. That leaves 10 ps
+# of the skew limit to routing.
+export MACRO_CLOCK_LEAD     = 40
+export MACRO_CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_SKEW_BUDGET    = 70
+
+# Repair waits for the taps and for the port budgets, which count from the
+# tree's mean arrival. The flow drops SDC_FILE before this step, so the
+# constraints go by a name of their own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/delavan_duc_func.sdc
+export HOLD_SLACK_MARGIN      = 10
+export PRE_CTS_TCL            = $(FLOW_CONFIG_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_CONFIG_DIR)/post_cts.tcl
+
+# ============================================================================
+# Routing and finish
+# ============================================================================
+
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_CONFIG_DIR)/route.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_CONFIG_DIR)/final.tcl

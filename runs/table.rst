@@ -14,4 +14,5 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
 01   12          placement  +15.3      0        n/a      n/a         n/a  80,796 syn  first synthesis, 47.8% util.
 02   10          placement  +18.0      0        n/a      n/a         n/a  82,323      56.00% util., 22 chains
+03   10          final      +9.5       0        +7.3     0           12   90,576      GDS, hold at FF, 2 corners
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
