@@ -40,8 +40,10 @@ endef
 # Layout
 # ============================================================================
 
-# The ORFS makefile with the layout tool in OpenROAD's place
-ORFS_TOOL_ARGS := OPENROAD_EXE=$(PNR_EXE)
+# The ORFS makefile with the layout tool in OpenROAD's place. The tree step
+# sources the tool's own settings from TOOL_CTS_TCL.
+TOOL_HOOKS     := $(TOOLS_DIR)/cts.tcl
+ORFS_TOOL_ARGS := OPENROAD_EXE=$(PNR_EXE) TOOL_CTS_TCL=$(TOOLS_DIR)/cts.tcl
 
 PNR_RUN := $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
