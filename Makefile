@@ -18,6 +18,7 @@ LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 
 include tools/tools.mk
 include tools/resets.mk
+include tools/checks.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -199,8 +200,13 @@ $(REPORTS)/route.png: $(RESULTS)/6_final.def flow/picture.tcl
 check-floorplan: $(RESULTS)/3_place.def
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $< --config flow/config.mk
 
+# The sign-off command, then the project's own checks of what it does not
+# measure. Every part runs, and any failure fails the target.
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
-	signoff run signoff/$(DESIGN).toml
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks reset-test || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

@@ -104,3 +104,12 @@ reason = "bridge read data, held while the acknowledge is high and taken once hc
 
 [power]
 mode = "func"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave takes SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] decides"
