@@ -103,14 +103,19 @@ foreach inst $coefficients y [column_places [llength $coefficients] $coefficient
 # channels, so every macro side is either abutted or beside rows.
 set histories [find_macros_by fakeregfile_128x64 u_engine.u_history*.u_macro]
 lassign [macro_size [lindex $histories 0]] history_width history_height
-set first_pair [expr {$column_right + $channel}]
-set last_pair  [expr {$coefficient_x - $channel - 2 * $history_width}]
+set first_pair [expr {floor(($column_right + $channel) / $::site_width) * $::site_width}]
+set last_pair  [expr {floor(($coefficient_x - $channel - 2 * $history_width) / $::site_width) * $::site_width}]
+
+# The second macro of a pair stands one site clear of the first. The macro is
+# 154.8 sites wide, so the nearest grid place leaves the two blockages 10 nm
+# apart, which breaks metal spacing on M1 to M3.
+set pair_step [expr {(ceil($history_width / $::site_width) + 1.5) * $::site_width}]
 
 foreach row {south north} insts [list [lrange $histories 0 3] [lrange $histories 4 7]] {
   set y [expr {$row eq "south" ? 0 : $core_height - $history_height}]
   lassign $insts west_a west_b east_a east_b
   put_macro $west_a $first_pair $y R0
-  put_macro $west_b [expr {$first_pair + $history_width}] $y MY
+  put_macro $west_b [expr {$first_pair + $pair_step}] $y MY
   put_macro $east_a $last_pair $y R0
-  put_macro $east_b [expr {$last_pair + $history_width}] $y MY
+  put_macro $east_b [expr {$last_pair + $pair_step}] $y MY
 }
