@@ -39,18 +39,46 @@ module duc_tb_ahb_master (
   logic        burst_error [MAX_BURST];
   int          burst_waits [MAX_BURST];
 
+  // Bus values as the tasks set them
+  logic        hsel_drive;
+  logic [15:0] haddr_drive;
+  logic [1:0]  htrans_drive;
+  logic        hwrite_drive;
+  logic [2:0]  hsize_drive;
+  logic [31:0] hwdata_drive;
+
+  // The tasks run from the test class, and the simulator did not always
+  // carry their writes into the design's logic (a gate-level run saw a
+  // stale hwrite). A process of this module copies them to the ports 100 ps
+  // after each falling edge, long before the rising edge that samples them.
+  always @(negedge hclk) begin
+    #100ps;
+    hsel   = hsel_drive;
+    haddr  = haddr_drive;
+    htrans = htrans_drive;
+    hwrite = hwrite_drive;
+    hsize  = hsize_drive;
+    hwdata = hwdata_drive;
+  end
+
   event        address_taken;
   int          failures      = 0;
   bit          checks_on     = 1'b0;
   bit          busy          = 1'b0;
 
   initial begin
-    hsel   = 1'b0;
-    haddr  = '0;
-    htrans = TRANS_IDLE;
-    hwrite = 1'b0;
-    hsize  = 3'd2;
-    hwdata = '0;
+    hsel_drive   = 1'b0;
+    haddr_drive  = '0;
+    htrans_drive = TRANS_IDLE;
+    hwrite_drive = 1'b0;
+    hsize_drive  = 3'd2;
+    hwdata_drive = '0;
+    hsel         = 1'b0;
+    haddr        = '0;
+    htrans       = TRANS_IDLE;
+    hwrite       = 1'b0;
+    hsize        = 3'd2;
+    hwdata       = '0;
   end
 
   function automatic void fail(input string text);
@@ -83,17 +111,17 @@ module duc_tb_ahb_master (
     if (!start_now) @(negedge hclk);
     forever begin
       if (issued < count) begin
-        hsel   = 1'b1;
-        haddr  = burst_addr[issued];
-        htrans = burst_trans[issued];
-        hwrite = burst_write[issued];
-        hsize  = burst_size[issued];
+        hsel_drive   = 1'b1;
+        haddr_drive  = burst_addr[issued];
+        htrans_drive = burst_trans[issued];
+        hwrite_drive = burst_write[issued];
+        hsize_drive  = burst_size[issued];
       end else begin
-        hsel   = 1'b0;
-        htrans = TRANS_IDLE;
-        hwrite = 1'b0;
+        hsel_drive   = 1'b0;
+        htrans_drive = TRANS_IDLE;
+        hwrite_drive = 1'b0;
       end
-      if (in_data >= 0) hwdata = burst_wdata[in_data];
+      if (in_data >= 0) hwdata_drive = burst_wdata[in_data];
       ready     = hreadyout;
       response  = hresp;
       read_data = hrdata;
@@ -134,14 +162,14 @@ module duc_tb_ahb_master (
   // zero-wait OKAY.
   task automatic null_transfer(input logic [1:0] trans, input bit select);
     @(negedge hclk);
-    hsel   = select;
-    haddr  = 16'h0000;
-    htrans = trans;
-    hwrite = 1'b0;
-    hsize  = 3'd2;
+    hsel_drive   = select;
+    haddr_drive  = 16'h0000;
+    htrans_drive = trans;
+    hwrite_drive = 1'b0;
+    hsize_drive  = 3'd2;
     @(negedge hclk);
-    hsel   = 1'b0;
-    htrans = TRANS_IDLE;
+    hsel_drive   = 1'b0;
+    htrans_drive = TRANS_IDLE;
     if (hreadyout !== 1'b1 || hresp !== 1'b0)
       fail($sformatf("transfer type %0d select %0d: hreadyout %b hresp %b", trans, select,
                      hreadyout, hresp));
