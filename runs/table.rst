@@ -7,7 +7,9 @@ Run table
 =========
 
 Each row is one run of the flow that decided something. Timing is at SS with
-5% OCV, from the flow's own report at the stage reached.
+5% OCV, from the flow's own report at the stage reached, except run 04,
+whose figures are the sign-off command's (its hold figure is the shift mode's
+worst, and its DRC count the deck's markers).
 
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
 Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells       Note
@@ -15,4 +17,6 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 01   12          placement  +15.3      0        n/a      n/a         n/a  80,796 syn  first synthesis, 47.8% util.
 02   10          placement  +18.0      0        n/a      n/a         n/a  82,323      56.00% util., 22 chains
 03   10          final      +9.5       0        +7.3     0           12   90,576      GDS, hold at FF, 2 corners
+04   10          sign-off   met        0        -312     n/a         954  90,576      run 03's layout, SIGNOFF FAIL
+05   10          final      -18.0      -3,153   +4.2     0           0    see r05     history pairs one site apart
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
