@@ -53,7 +53,10 @@ simulator did not carry a change of ``hwrite`` from such a task into the
 flattened gate logic. The same fault had shown at RTL level on ``hready``,
 which the bench had already moved into a process of its own. The bench now
 drives every AHB signal from a process of the master module, 100 ps after
-the falling edge of hclk.
+the falling edge of hclk. With that bench, the workload, registers and bridge
+runs passed on run 03's final netlist from a random start state, in a
+Verilator build of the sign-off command's own flattened netlist. The whole
+gate-level check has not been run again.
 
 3 Not run
 =========
