@@ -221,34 +221,73 @@ module duc_halfband1 (
   end
 
   // --------------------------------------------------------------------------
-  // Filter, stage 2: constant multiplies, round and saturate
+  // Filter, stage 2: constant multiplies in two registered halves
   // --------------------------------------------------------------------------
 
-  // g[0..5] = -101, 392, -1084, 2541, -5844, 20480, in signed-digit form
-  function automatic logic signed [15:0] filter(input logic signed [16:0] p [6]);
+  // g[0..5] = -101, 392, -1084, 2541, -5844, 20480, in signed-digit form.
+  // The sum of all products in one cycle missed the clock by 35 ps after
+  // global routing, so the products of p[0..2] and of p[3..5] are summed
+  // apart and registered. Both halves wrap at 32 bits as the whole sum did,
+  // so the result is unchanged. It is stored one cycle later, which every
+  // result register's store window allows: a first sample's y1 is read in
+  // window 1, and a second sample's is stored after its carrier's slot of
+  // the frame before (specification, section 7).
+  function automatic logic signed [31:0] sum_low(input logic signed [16:0] p [6]);
     logic signed [31:0] a;
     logic signed [31:0] b;
     logic signed [31:0] c;
-    logic signed [31:0] d;
-    logic signed [31:0] e;
-    logic signed [31:0] f;
     a = 32'(p[0]);
     b = 32'(p[1]);
     c = 32'(p[2]);
+    return - (a <<< 7) + (a <<< 5) - (a <<< 2) - a
+           + (b <<< 9) - (b <<< 7) + (b <<< 3)
+           - (c <<< 10) - (c <<< 6) + (c <<< 2);
+  endfunction
+
+  function automatic logic signed [31:0] sum_high(input logic signed [16:0] p [6]);
+    logic signed [31:0] d;
+    logic signed [31:0] e;
+    logic signed [31:0] f;
     d = 32'(p[3]);
     e = 32'(p[4]);
     f = 32'(p[5]);
-    return round_sat16(- (a <<< 7) + (a <<< 5) - (a <<< 2) - a
-                 + (b <<< 9) - (b <<< 7) + (b <<< 3)
-                 - (c <<< 10) - (c <<< 6) + (c <<< 2)
-                 + (d <<< 11) + (d <<< 9) - (d <<< 4) - (d <<< 2) + d
-                 - (e <<< 13) + (e <<< 11) + (e <<< 8) + (e <<< 6) - (e <<< 4) - (e <<< 2)
-                 + (f <<< 14) + (f <<< 12));
+    return (d <<< 11) + (d <<< 9) - (d <<< 4) - (d <<< 2) + d
+           - (e <<< 13) + (e <<< 11) + (e <<< 8) + (e <<< 6) - (e <<< 4) - (e <<< 2)
+           + (f <<< 14) + (f <<< 12);
   endfunction
+
+  logic               mid_valid;
+  logic [2:0]         mid_carrier;
+  logic               mid_first;
+  logic signed [31:0] mid_low_i;
+  logic signed [31:0] mid_high_i;
+  logic signed [31:0] mid_low_q;
+  logic signed [31:0] mid_high_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mid_valid <= 1'b0;
+    end else begin
+      mid_valid <= pre_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mid_carrier <= pre_carrier;
+    mid_first   <= pre_first;
+    mid_low_i   <= sum_low(pre_i);
+    mid_high_i  <= sum_high(pre_i);
+    mid_low_q   <= sum_low(pre_q);
+    mid_high_q  <= sum_high(pre_q);
+  end
+
+  // --------------------------------------------------------------------------
+  // Filter, stage 3: final sum, round and saturate
+  // --------------------------------------------------------------------------
 
   logic [31:0] y1;
 
-  assign y1 = {filter(pre_i), filter(pre_q)};
+  assign y1 = {round_sat16(mid_low_i + mid_high_i), round_sat16(mid_low_q + mid_high_q)};
 
   // --------------------------------------------------------------------------
   // Output slots
@@ -298,8 +337,8 @@ module duc_halfband1 (
     logic store_first;
     logic store_second;
 
-    assign store_first  = pre_valid & (pre_carrier == 3'(c)) & pre_first;
-    assign store_second = pre_valid & (pre_carrier == 3'(c)) & ~pre_first;
+    assign store_first  = mid_valid & (mid_carrier == 3'(c)) & mid_first;
+    assign store_second = mid_valid & (mid_carrier == 3'(c)) & ~mid_first;
 
     duc_back_line #(
       .DEPTH (1),
