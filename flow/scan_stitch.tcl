@@ -139,6 +139,15 @@ proc chain_order {flops} {
 # Stitching
 # ----------------------------------------------------------------------------
 
+# Synthesis names a register with a synchronous reset $_SDFF_ or $_SDFFE_
+# (reset over enable); the names stay with the scan flops.
+set ::scan_out_buffer BUFx2_ASAP7_75t_R
+
+proc reset_flop {flop} {
+  set name [$flop getName]
+  return [expr {[regexp {\$_SDFFE?_} $name] && ![string match *sync_stage1* $name]}]
+}
+
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set net [$bterm getNet]
@@ -164,6 +173,7 @@ proc output_net {flop} {
 # flop of the chain, and a tie left without loads goes.
 proc drive_scan_output {name net} {
   set sink [[ord::get_db_block] findBTerm $name]
+  set sink_is_port 1
   set tie_net [$sink getNet]
   while {1} {
     lassign [net_source $tie_net] kind source
@@ -179,14 +189,45 @@ proc drive_scan_output {name net} {
       utl::error FLW 932 "$name is driven by [$inst getName], not by a tie cell"
     }
     set sink [lindex $inputs 0]
+    set sink_is_port 0
     set tie_net [$sink getNet]
   }
   $sink disconnect
-  $sink connect $net
+  # A port that the tie drove straight gets a buffer at its pin, so that no
+  # flop drives the pin's wire and load.
+  if {$sink_is_port} {
+    set tag [string map {[ _ ] {}} [$sink getName]]
+    set buffer [odb::dbInst_create [ord::get_db_block] \
+      [[ord::get_db] findMaster $::scan_out_buffer] "${tag}_buffer"]
+    set port_net [odb::dbNet_create [ord::get_db_block] "${tag}_buffered"]
+    set box [$sink getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $sink connect $port_net
+  } else {
+    $sink connect $net
+  }
   if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $tie_net
   }
+}
+
+# A chain ends on a flop with a synchronous reset, so that scan_out is
+# known once the resets have been applied, and never on a synchronizer's
+# first stage. The reset flop nearest to the chain's end moves there, and
+# a strip without one takes the nearest spare reset flop of another chain
+# of its clock.
+proc flop_distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [expr {abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])}]
+}
+
+proc move_to_end {order index} {
+  return [concat [lrange $order 0 [expr {$index - 1}]] [lrange $order $index+1 end] [list [lindex $order $index]]]
 }
 
 set stitched 0
@@ -197,18 +238,54 @@ dict for {port chains} $chains_of {
   set flops [lsort -real -index 1 [dict get $flops_of $port]]
   set count [llength $chains]
   set total [llength $flops]
+
+  # Order by location
+  set orders [dict create]
   foreach chain $chains index [lsearch -all $chains *] {
     set first [expr {$index * $total / $count}]
     set last  [expr {($index + 1) * $total / $count - 1}]
-    set order [lmap flop [chain_order [lrange $flops $first $last]] {lindex $flop 0}]
+    dict set orders $chain [lmap flop [chain_order [lrange $flops $first $last]] {lindex $flop 0}]
+  }
 
-    # A chain must not end on a synchronizer's first stage.
+  # Chain tails
+  foreach chain $chains {
+    set order [dict get $orders $chain]
     set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [string match *sync_stage1* [[lindex $order $end] getName]]} {
+    while {$end >= 0 && ![reset_flop [lindex $order $end]]} {
       incr end -1
     }
-    set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order $end+1 end] [list [lindex $order $end]]]
+    if {$end >= 0} {
+      dict set orders $chain [move_to_end $order $end]
+      continue
+    }
+    set tail [lindex $order end]
+    set best ""
+    foreach other $chains {
+      if {$other == $chain} {
+        continue
+      }
+      set other_order [dict get $orders $other]
+      foreach flop [lrange $other_order 0 end-1] {
+        if {[reset_flop $flop] && ($best eq "" || [flop_distance $flop $tail] < $best_distance)} {
+          set best $flop
+          set best_chain $other
+          set best_distance [flop_distance $flop $tail]
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 934 "no flop with a synchronous reset is left for scan chain $chain on $port"
+    }
+    set other_order [dict get $orders $best_chain]
+    dict set orders $best_chain [lsearch -all -inline -not -exact $other_order $best]
+    dict set orders $chain [concat $order [list $best]]
+    puts [format "Scan chain %d takes %s from chain %d, %.1f um from its end" $chain [$best getName] \
+      $best_chain [ord::dbu_to_microns $best_distance]]
+  }
 
+  # Stitching
+  foreach chain $chains {
+    set order [dict get $orders $chain]
     set previous [port_net "scan_in\[$chain\]"]
     foreach flop $order {
       [$flop findITerm SI] connect $previous
