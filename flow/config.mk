@@ -14,7 +14,9 @@ export PLATFORM        = asap7
 # ============================================================================
 
 export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
-export SDC_FILE      = $(PROJECT_DIR)/constraints/delavan_duc_func.sdc
+# The layout is built to the functional constraints with the hold windows
+# of the shift mode where those are tighter.
+export SDC_FILE      = $(PROJECT_DIR)/constraints/delavan_duc_flow.sdc
 
 # Every stage so far is timed at the slow corner alone.
 export CORNER       = WC
@@ -118,8 +120,13 @@ export CLOCK_SKEW_BUDGET    = 70
 # tree's mean arrival. The flow drops SDC_FILE before this step, so the
 # constraints go by a name of their own.
 export SKIP_CTS_REPAIR_TIMING = 1
-export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/delavan_duc_func.sdc
+export LAYOUT_SDC_FILE        = $(PROJECT_DIR)/constraints/delavan_duc_flow.sdc
 export HOLD_SLACK_MARGIN      = 10
+
+# Hold is repaired with the kit's delay cells as well, which the platform's
+# list of unused cells bars. A lane input needs some 340 ps at FF in scan
+# shift, nine HB4 cells against 23 BUFx2.
+export HOLD_CELLS             = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export PRE_CTS_TCL            = $(FLOW_CONFIG_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_CONFIG_DIR)/post_cts.tcl
 

@@ -120,7 +120,7 @@ proc choose_tap {candidates x y target buffer_delay} {
 # Port budgets count from the registers' mean arrival, which the taps leave
 # alone.
 set ::clock_tree_built 1
-source $::env(FUNC_SDC_FILE)
+source $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -263,7 +263,13 @@ set_dont_touch [get_cells clock_tap_*]
 
 report_clock_trees $::env(REPORTS_DIR)/4_clocks_before_repair.txt
 
-repair_timing_helper
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
