@@ -297,3 +297,6 @@ dict for {port chains} $chains_of {
   }
 }
 puts "Scan stitch: $stitched flops in [llength [concat {*}[dict values $chains_of]]] chains"
+
+# The scan output buffers join the supplies.
+global_connect
