@@ -61,6 +61,10 @@ if {$spef ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# Property queries find no timing graph until a report has built one, and
+# the timer crashes (seen with extracted parasitics).
+report_worst_slack -max
+
 # Clock edges and clock-path slew limits, read back from the constraints as
 # the timer holds them, so that limits set in loops or sourced files count
 set slew_limit {}

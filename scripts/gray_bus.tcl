@@ -62,6 +62,10 @@ if {$spef ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# Property queries find no timing graph until a report has built one, and
+# the timer crashes (seen with extracted parasitics).
+report_worst_slack -max
+
 # ============================================================================
 # Buses
 # ============================================================================
