@@ -22,10 +22,10 @@ include tools/checks.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-units floorplan place cts grt route gds signoff picture report-place \
+.PHONY: all synth synth-units floorplan place cts grt route gds handoff signoff picture report-place \
         check-floorplan ci ci-flow ci-early ci-equiv clean FORCE
 
-all: gds
+all: gds handoff
 
 # ============================================================================
 # Inputs
@@ -174,6 +174,60 @@ $(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
 # A DEF beside each saved stage
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$*_def.log 2>&1
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, netlist and parasitics of the final layout, its abstract, a timing
+# model for each corner and the constraints of each mode, resolved against
+# the built tree. Each model is written in a session of its own, so that
+# no corner's delays leak into another's.
+HANDOFF := $(BUILD)/handoff
+MODEL_CORNERS := SS FF TT
+
+corner_libs = $(foreach vt,$(THRESHOLDS), \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) $(MACRO_LIBS)
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef .lef _func.sdc _shift.sdc) \
+                 $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+
+handoff: $(HANDOFF_VIEWS)
+
+HANDOFF_RUN = ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
+              SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_func.sdc
+
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.v $@
+
+$(HANDOFF)/$(DESIGN).spef: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.spef $@
+
+$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.gds flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	$(HANDOFF_RUN) LIBS="$(call corner_libs,SS)" LEF_OUT=$(CURDIR)/$@ \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/lef.log 2>&1 || { tail $(HANDOFF)/lef.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.gds flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	$(HANDOFF_RUN) LIBS="$(call corner_libs,$*)" LIB_NAME=$(DESIGN)_$* LIB_OUT=$(CURDIR)/$@ \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/lib_$*.log 2>&1 || { tail $(HANDOFF)/lib_$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.gds constraints/$(DESIGN)_%.sdc flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
+	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$*.sdc LIBS="$(call corner_libs,SS)" SDC_OUT=$(CURDIR)/$@ \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/sdc_$*.log 2>&1 || { tail $(HANDOFF)/sdc_$*.log; exit 1; }
 
 # ============================================================================
 # Reports
