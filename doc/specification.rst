@@ -716,12 +716,21 @@ needs about seven or three buffers. So the lane domain holds only the address
 counter, marker alignment, Gray pointer and synchronizers, with lane words
 written into the buffer macro straight from the ports. The register file sits
 in the core domain behind the bridge, and the hclk domain holds only the
-slave, the bridge's hclk half and the SRAM write staging.
+slave, the bridge's hclk half and the SRAM write staging. In scan shift
+the lanes are driven like every other port, from the lane tree's mean
+arrival with no minimum delay, so each lane input carries some 340 ps of
+delay cells at FF on its way into the buffer macro. The layout is built to
+the functional constraints with this window for the lanes.
 
 The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and
 M9 whose M9 straps are the block's supply pins. Signals route on M1 to M7.
-Static drop must stay within 3% on each rail, with 2 mW for each SRAM. At
-most 32% of instances are SLVT.
+M7 straps under the M9 straps carry the M6 straps up to the mesh, and M8,
+which carries no signals, has a strap pair every 5.4 um. Each SRAM has a
+grid of its own, with M5 straps at a quarter of the core's pitch across its
+M4 supply bars and a pair of M7 straps, since 2 mW in the small area of a
+macro otherwise drops most in the few vias under it. Static drop must stay
+within 3% on each rail, with 2 mW for each SRAM. At most 32% of instances
+are SLVT.
 
 15 Test
 =======
@@ -732,8 +741,10 @@ latch is needed. There are 16 chains on ``core_clk`` (``scan_in[15:0]``), 2 on
 ``hclk`` (``scan_in[17:16]``) and one on each lane clock (``scan_in[21:18]``
 for lanes 0 to 3). Scan flops are SDFH cells, which give QN, so chains
 invert. Clock gates are ICG cells behind a wrapper, with the test enable tied
-to ``scan_en``. No chain ends on a synchronizer's first stage. The scan
-outputs are tied low in the RTL and driven by the chains after stitching.
+to ``scan_en``. No chain ends on a synchronizer's first stage, and every
+chain ends on a register with a synchronous reset, so each scan output is
+known after reset. The scan outputs are tied low in the RTL and driven by
+the chains, through a buffer at each pin, after stitching.
 
 16 Verification figures
 =======================
