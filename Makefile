@@ -65,7 +65,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 PLACE_CONFIG  := $(STAMPS)/config_place.mk
 FLOW_SCRIPTS  := $(PLACE_CONFIG) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl place_repair.tcl)
 CTS_SCRIPTS   := flow/config.mk $(addprefix flow/,parasitics.tcl clock_report.tcl cts.tcl post_cts.tcl) $(TOOL_HOOKS)
-ROUTE_SCRIPTS := flow/route.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/route_eco.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \

@@ -135,4 +135,5 @@ export POST_CTS_TCL           = $(FLOW_CONFIG_DIR)/post_cts.tcl
 # ============================================================================
 
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_CONFIG_DIR)/route.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_CONFIG_DIR)/route_eco.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_CONFIG_DIR)/final.tcl

@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# route_eco.tcl  -  hold repair on the routed layout
+# ----------------------------------------------------------------------------
+
+# Detailed routing moves hold by some tens of ps against the global
+# routes, and run 07 ended 23.7 ps short at FF on two SRAM write-data pins.
+# The routes are extracted, and where hold misses, delay cells go in, only
+# the new and changed cells move, and their nets are routed again.
+
+set block [ord::get_db_block]
+
+proc extract_routes {name} {
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_hold {title} {
+  foreach corner $::env(CORNERS) {
+    puts [format "%s: %-5s setup wns %7.1f hold wns %7.1f tns %9.1f" $title $corner \
+      [worst_slack -max -scene $corner] [worst_slack -min -scene $corner] \
+      [total_negative_slack -min -scene $corner]]
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+extract_routes 5_2_route_eco_before
+report_hold "routed"
+
+set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {worst_slack -min -scene $corner}]]
+if {$worst_hold >= 0} {
+  puts "Route ECO: hold met, nothing to do"
+  return
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin 3 -hold_missed_only -verbose
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
+# Cells that were placed stay where they are unless the repair resized
+# them, so that their routes stand.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+puts "Route ECO: [dict size $changed] nets to route again"
+
+global_route -start_incremental
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+extract_routes 5_2_route_eco_after
+report_hold "after ECO"
