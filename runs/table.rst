@@ -7,9 +7,10 @@ Run table
 =========
 
 Each row is one run of the flow that decided something. Timing is at SS with
-5% OCV, from the flow's own report at the stage reached, except run 04,
-whose figures are the sign-off command's (its hold figure is the shift mode's
-worst, and its DRC count the deck's markers).
+5% OCV, from the flow's own report at the stage reached, except runs 04 and
+07, whose figures are the sign-off command's (run 04's hold figure is the
+shift mode's worst, run 07's the functional mode's at FF, and their DRC
+counts the deck's markers beyond a stock block's).
 
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
 Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells       Note
@@ -19,4 +20,6 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 03   10          final      +9.5       0        +7.3     0           12   90,576      GDS, hold at FF, 2 corners
 04   10          sign-off   met        0        -312     n/a         954  90,576      run 03's layout, SIGNOFF FAIL
 05   10          final      -18.0      -3,153   +4.2     0           0    see r05     history pairs one site apart
+06   10          final      +14.6      0        +8.1     0           0    89,809      halfband pipeline, grid vias, hold
+07   10          sign-off   +19.6      0        +7.4     n/a         0    89,809      run 06's layout, IR drop 3.68%
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
