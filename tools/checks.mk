@@ -26,7 +26,7 @@ SCAN_CHAINS   := 22
 CHECK_RTL ?= $(if $(RTL_FILES),$(RTL_FILES),$(shell python3 -c \
   "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
-OWN_CHECKS := clock-check gray-bus slvt-share fourstate scan-shift
+OWN_CHECKS := clock-check gray-bus slvt-share floorplan-targets placed-cells fourstate scan-shift
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS) fourstate-rtl fourstate-netlists checks-force
 
@@ -115,6 +115,14 @@ gray-bus: $(CHECK_PAIRS:%=gray-bus-%)
 
 slvt-share:
 	python3 scripts/slvt_share.py $(CHECK_DEF)
+
+# Utilization, outline, keep-outs, pins, chains and layers of the placed
+# design, which fix the outline at freeze
+floorplan-targets:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --config flow/config.mk
+
+placed-cells:
+	python3 scripts/check_size.py $(CHECK_DEF)
 
 # ============================================================================
 # Simulations
