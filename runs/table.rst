@@ -7,10 +7,10 @@ Run table
 =========
 
 Each row is one run of the flow that decided something. Timing is at SS with
-5% OCV, from the flow's own report at the stage reached, except runs 04 and
-07, whose figures are the sign-off command's (run 04's hold figure is the
-shift mode's worst, run 07's the functional mode's at FF, and their DRC
-counts the deck's markers beyond a stock block's).
+5% OCV, from the flow's own report at the stage reached, except runs 04, 07
+and 09, whose figures are the sign-off command's (run 04's hold figure is
+the shift mode's worst, those of runs 07 and 09 the worst of both modes at
+FF, and their DRC counts the deck's markers beyond a stock block's).
 
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
 Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells       Note
@@ -22,4 +22,6 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 05   10          final      -18.0      -3,153   +4.2     0           0    see r05     history pairs one site apart
 06   10          final      +14.6      0        +8.1     0           0    89,809      halfband pipeline, grid vias, hold
 07   10          sign-off   +19.6      0        +7.4     n/a         0    89,809      run 06's layout, IR drop 3.68%
+08   10          final      +8.0       0        +7.9     0           0    89,474      SRAM grids, M8 every 5.4 um, hold ECO
+09   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      run 08's layout, SIGNOFF PASS
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
