@@ -47,7 +47,10 @@ through all 22 chains.
 The command's notes name what it did not judge. Those that matter here:
 
 - DRC ran on 69 of the die's 345 windows of 10 um, the command's sample for
-  a die of this size. The router's own check covered the whole die.
+  a die of this size. Two more draws of 69 windows each on the same layout
+  (``--only drc --seed 2`` and ``--seed 3``) also passed; windows that no
+  draw took stay unchecked by the deck. The router's own check covered the
+  whole die.
 - The SRAMs are black boxes with typical views only, so their timing,
   power and IR figures are estimates.
 - The RTL check rests 1,076 of 51,990 compare points, the combiner's
