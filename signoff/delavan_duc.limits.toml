@@ -5,7 +5,8 @@
 kind  = "block"
 kit   = "asap7"
 
-# Ceiling on the synthesized size: twice the planned 50,000 placed cells.
+# Size for the size check, which accepts up to 1.5 times it in synthesized
+# cells: twice the estimate of about 50,000 placed cells.
 cells = 100000
 
 # ----------------------------------------------------------------------------
@@ -138,3 +139,12 @@ max    = 72
 [[goal]]
 figure = "bench_latency_error_cycles"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 3:2 die of 220.32 x 146.88 um that 56% utilization gives at freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 32361
