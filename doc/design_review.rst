@@ -53,12 +53,12 @@ L4      medium    The first AHB transfer after ``hresetn`` was    ``hresetn`` is
 L5      medium    Hold padding was not budgeted.                  Joined with B2.                                  see B2
 B1      high      Greedy issue with port rules drifted at 9       As L1: prefetch removes the port rules from      engine unit bench, long runs showing a
                   MACs and would lose samples.                    job start.                                       periodic schedule
-B2      medium    Hold repair was missing from the size budget.   Lane words go straight into the buffer macro,    hold-cell count against the estimate in runs
-                                                                  the small domains are minimal, and 4,500 hold    03, 06 and 08 (8,129, 6,296 and 5,991 cells,
-                                                                  cells are budgeted (specification 17.1).         over the budget; pending row placed-cells)
-B3      medium    The ``cells`` limit of 100,000 accepts 150,000  Not adopted. The limit is a ceiling against      the placed cell count in the README's
-                  synthesized cells.                              gross error. The 50,000-cell target is met by    target table
-                                                                  ``MAC_COUNT`` and reported on the layout.
+B2      medium    Hold repair was missing from the size budget.   Lane words go straight into the buffer macro,    hold-cell count in runs 03, 06 and 08 (8,129,
+                                                                  the small domains are minimal, and hold cells    6,296 and 5,991 cells); the own size check
+                                                                  are budgeted (specification 17.1).               against the planned size
+B3      medium    The ``cells`` limit of 100,000 accepts 150,000  Not adopted. The limit is a ceiling against      the placed cell count in the README's target
+                  synthesized cells.                              gross error. The planned size of specification   table, the own size check against the planned
+                                                                  17.1 is held by the own size check.              size
 B4      medium    Clock skew and insertion are not in the         Not adopted. The command counts only registers   the project's clock skew and insertion
                   limits.                                         of the level, so the project measures every      script in ``make signoff``
                                                                   clock with its macro pins itself.

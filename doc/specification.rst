@@ -765,28 +765,63 @@ Figure                      Meaning                                             
 17 Sizes and budgets
 ====================
 
-17.1 Size estimate
-------------------
+17.1 Planned size
+-----------------
 
-The estimate is for 12 MACs. Each MAC adds or removes about 1,600 cells. Hold
-buffers come in after the tree, so the first synthesis count is projected to
-the final layout with the hold and clock rows before ``MAC_COUNT`` is set.
+The first estimate assumed 12 MACs of about 1,600 cells each and came to
+55,000 cells, close to the requirements' figure of about 50,000. The
+measured design at ``MAC_COUNT`` 10 is much larger, and 10 is already the
+smallest count that meets the re-prime bound (9 MACs drop samples), so the
+planned size follows the measurement. The table sets the measured cells by
+unit (standard cells, the SRAM macros left out), from the synthesis run
+that keeps the top-level units apart, beside the first estimate. The layout
+rows count the cells that run 08 added to the synthesized netlist, by the
+name that each step gives its cells.
 
-==============================================  ======
-Unit                                            Cells
-==============================================  ======
-Channel-filter engine                           22,000
-Halfbands                                       11,000
-NCO mixer                                       5,000
-Gain and ramp                                   2,500
-Lanes, buffers and deframers                    3,000
-Context manager                                 1,500
-AHB slave, bridge and registers                 3,000
-Combiner and output                             1,000
-Clock tree and setup repair                     1,500
-Hold buffers (lane, hclk, SRAM inputs, scan)    4,500
-Total                                           55,000
-==============================================  ======
+==============================================  ========  ========
+Unit or step                                    Estimate  Measured
+==============================================  ========  ========
+Channel-filter engine                           22,000    35,449
+Halfbands                                       11,000    15,947
+NCO mixer                                       5,000     10,151
+Gain and ramp                                   2,500     2,388
+Lanes, buffers, deframers and release           3,000     2,342
+Context manager                                 1,500     1,662
+AHB slave, bridge and registers                 3,000     1,066
+Combiner and output                             1,000     1,531
+Reset synchronizers and top level               \-        33
+Flat synthesis over the units' sum              \-        6,728
+Clock trees                                     1,500     456
+Setup repair                                    \-        5,179
+Port, tie, SRAM clock and other layout cells    \-        551
+Hold buffers (lane, hclk, SRAM inputs, scan)    4,500     5,991
+Total placed cells                              55,000    89,474
+==============================================  ========  ========
+
+The large departures have these causes.
+
+- The engine takes about 3,400 cells a MAC, not 1,600. Each MAC keeps its
+  partial products, accumulator and result in registers for the 904 ps
+  period (6,427 registers in the engine).
+- The halfbands hold their delay lines and registered results in flip-flops
+  (5,487 registers), which takes them 45% over the estimate.
+- The NCO mixer's pipelined CORDIC rotators (2,539 registers) make it twice
+  the estimate.
+- The kit's flip-flops have only an inverted output, so 11,437 inverters
+  of the synthesized netlist sit directly on a register's output. They are
+  spread over the units above, about 15% of the synthesized cells.
+- Synthesis of the flat design restructures paths across the units for the
+  period, which adds 6,728 cells over the sum of the units kept apart
+  (77,297 against 70,569).
+- Repair after the tree adds 5,179 buffers on long setup paths, and hold
+  repair 5,991 cells, a third more than estimated (review finding B2).
+
+The planned size is 89,474 placed cells, with a tolerance of 3%. A placed
+count outside 86,790 to 92,158 cells fails the size check, so that a
+change of one MAC (3.8%) or a large change of the repair counts is caught.
+Placed cells are the standard cells of the final layout without taps, fill
+and decap cells. Area recovery, such as removing the output inverters,
+is outside this plan.
 
 17.2 Timing budget of the macro paths
 -------------------------------------

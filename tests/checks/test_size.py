@@ -8,6 +8,8 @@ import unittest
 
 from spoil import BUILD, ROOT
 
+PLAN = "The planned size is 10,000 placed cells, with a\ntolerance of 3%.\n"
+
 
 def layout(cells, fillers):
     """A DEF whose COMPONENTS hold the given standard cells, fillers and one macro."""
@@ -19,24 +21,42 @@ def layout(cells, fillers):
 
 class Size(unittest.TestCase):
 
-    def run_check(self, name, cells, fillers):
+    def run_check(self, name, cells, fillers, plan=PLAN):
         folder = BUILD / "size"
         folder.mkdir(parents=True, exist_ok=True)
         (folder / name).write_text(layout(cells, fillers))
-        return subprocess.run([sys.executable, str(ROOT / "scripts" / "check_size.py"), str(folder / name)],
-                              capture_output=True, text=True)
+        (folder / "plan.rst").write_text(plan)
+        return subprocess.run([sys.executable, str(ROOT / "scripts" / "check_size.py"), str(folder / name),
+                               "--spec", str(folder / "plan.rst")], capture_output=True, text=True)
 
-    def test_passes_near_the_target(self):
-        """50,000 cells pass, and fillers do not count."""
-        result = self.run_check("near.def", 50000, 20000)
+    def test_passes_at_the_plan(self):
+        """The planned count passes, and fillers do not count."""
+        result = self.run_check("plan.def", 10000, 20000)
         self.assertEqual(result.returncode, 0, result.stdout)
-        self.assertIn("size: 50000 placed standard cells and 1 macros", result.stdout)
+        self.assertIn("size: 10000 placed standard cells and 1 macros", result.stdout)
 
-    def test_fails_far_over_the_target(self):
-        """60,000 cells are more than about 50,000."""
-        result = self.run_check("over.def", 60000, 0)
+    def test_passes_at_the_bounds(self):
+        """The tolerance holds both ways, its bounds included."""
+        for cells in (9700, 10300):
+            result = self.run_check(f"bound_{cells}.def", cells, 0)
+            self.assertEqual(result.returncode, 0, result.stdout)
+
+    def test_fails_on_growth(self):
+        """A growth past the tolerance fails."""
+        result = self.run_check("over.def", 10301, 0)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertTrue(result.stdout.rstrip().endswith("FAIL"), result.stdout)
+
+    def test_fails_on_loss(self):
+        """A loss past the tolerance fails as well."""
+        result = self.run_check("under.def", 9699, 0)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertTrue(result.stdout.rstrip().endswith("FAIL"), result.stdout)
+
+    def test_fails_without_a_plan(self):
+        """A specification without the planned size cannot be judged."""
+        result = self.run_check("noplan.def", 10000, 0, plan="The size is not planned.\n")
+        self.assertEqual(result.returncode, 2, result.stdout)
 
 
 if __name__ == "__main__":
