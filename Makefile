@@ -22,7 +22,7 @@ include tools/checks.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-units floorplan place cts grt route gds handoff signoff picture report-place \
+.PHONY: all synth synth-units floorplan place cts grt route gds handoff signoff release picture report-place \
         check-floorplan ci ci-flow ci-early ci-equiv clean FORCE
 
 all: gds handoff
@@ -255,12 +255,29 @@ check-floorplan: $(RESULTS)/3_place.def
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $< --config flow/config.mk
 
 # The sign-off command, then the project's own checks of what it does not
-# measure. Every part runs, and any failure fails the target.
-signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
+# measure, then the worst paths of its timing reports. Every part runs, and
+# any failure fails the target. The whole run takes about 36 GB at four jobs.
+SIGNOFF_JOBS := 4
+
+# $(call signoff_all,folder,flags)
+define signoff_all
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(1) $(2) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks reset-test || status=1; \
+	python3 scripts/worst_paths.py $(1)/timing/func/SS/setup.rpt > $(1)/worst_setup.txt || status=1; \
+	python3 scripts/worst_paths.py $(1)/timing/*/FF/hold.rpt > $(1)/worst_hold.txt || status=1; \
+	cat $(1)/worst_setup.txt $(1)/worst_hold.txt; \
 	exit $$status
+endef
+
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
+	$(call signoff_all,build/signoff/$(DESIGN))
+
+# The release bars leave nothing open, and the release starts from a clean
+# checkout with every view built.
+release: all
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
+	$(call signoff_all,build/signoff/release,--release)
 
 # ============================================================================
 # Continuous integration
