@@ -117,6 +117,7 @@
       "+test=markers",
       "+test=latency",
       "+test=resets",
+      "+test=settle",
       "+test=swap",
       "+test=registers",
       "+test=bridge"

@@ -250,7 +250,10 @@ The core's read pointer crosses to the lane in Gray code, with a level that
 says that the core reads the lane. While it does (section 5.2), a write that
 would leave more than 64 words unread sets ``ERROR.OVERFLOW_UNDERFLOW[n]``.
 The writer reports each error as a change of an event toggle, so its flags
-need no clear from the core.
+need no clear from the core. A core reset leaves the toggles as they are, so
+the core ignores their changes for its first 128 cycles out of reset, until
+its synchronizers agree with them. An error that reaches the core in that
+time is not reported.
 
 5.2 Release and reader
 ----------------------

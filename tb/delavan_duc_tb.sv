@@ -1244,6 +1244,92 @@ module delavan_duc_tb;
       check_errors(32'h0, 32'h0, 1'b1);
     endtask
 
+    // ------------------------------------------------------------------------
+    // Writer events across a core reset
+    // ------------------------------------------------------------------------
+
+    // A marker off address 0 on every lane, in the lane word nearest to core
+    // cycle c. Nothing reads the lanes here, so a sample word may carry it.
+    task place_markers(input longint c, output longint edges [4]);
+      for (int n = 0; n < 4; n++) begin
+        longint      k;
+        logic [35:0] word;
+        k = lane_edge_before(n, cycle_time_ps(c));
+        if (cycle_time_ps(c) - lane_rise(n, k) > lane_period_ps / 2) k++;
+        if ((k - lane_first_marker[n]) % 64 == 0) k++;
+        word = lane_word(n, k);
+        word[32]    = 1'b1;
+        word[31:24] = CODE_MARKER;
+        lane_override(n, k, word);
+        edges[n] = k;
+      end
+    endtask
+
+    function longint last_edge_cycle(input longint edges [4]);
+      longint latest;
+      latest = 0;
+      for (int n = 0; n < 4; n++)
+        if (cycle_at_or_after(lane_rise(n, edges[n])) > latest)
+          latest = cycle_at_or_after(lane_rise(n, edges[n]));
+      return latest;
+    endfunction
+
+    // Core reset at its minimum length, released at the falling edge after
+    // edge reset_end
+    task core_reset_alone(input longint reset_end);
+      wait_until_cycle(reset_end - 23);
+      core_rst_n = 1'b0;
+      u_monitor.pause();
+      wait_until_cycle(reset_end);
+      core_rst_n = 1'b1;
+      u_monitor.go_quiet();
+      wait_cycles(8);
+      read_until_okay(REG_ID, BLOCK_ID, "ID after core reset");
+    endtask
+
+    // The writers keep their error toggles through a core reset, and the core
+    // ignores them for its first 128 cycles out of reset. Markers off address
+    // 0 before the reset and in that time must leave ERROR clear, and the
+    // next ones must set every lane's ERROR.MARKER_PLACE bit.
+    task test_settle();
+      int     offsets [4];
+      longint edges [4];
+      longint reset_end;
+      load_case("workload");
+      choose_offsets(20.0, offsets);
+      start_lanes(offsets);
+      wait_until_cycle(last_edge_cycle(lane_first_marker) + 10);
+      check_read(REG_STATUS, 32'hF0, 32'hFF, "STATUS with every lane ready");
+
+      // Every toggle set before the reset
+      place_markers(core_cycle + 60, edges);
+      wait_until_cycle(last_edge_cycle(edges) + 20);
+      check_errors(32'hF << ERROR_MARKER_PLACE, 32'h0, 1'b0);
+
+      reset_end = core_cycle + 40;
+      core_reset_alone(reset_end);
+      wait_until_cycle(reset_end + 250);
+      check_read(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after a core reset with the toggles set");
+
+      // Events about 95 cycles after the second reset, which the core ignores
+      reset_end = core_cycle + 40;
+      place_markers(reset_end + 95, edges);
+      core_reset_alone(reset_end);
+      $display("SETTLE core reset ends at cycle %0d, markers off address 0 at %0d %0d %0d %0d cycles after it",
+               reset_end, cycle_at_or_after(lane_rise(0, edges[0])) - reset_end,
+               cycle_at_or_after(lane_rise(1, edges[1])) - reset_end,
+               cycle_at_or_after(lane_rise(2, edges[2])) - reset_end,
+               cycle_at_or_after(lane_rise(3, edges[3])) - reset_end);
+      wait_until_cycle(reset_end + 250);
+      check_read(REG_ERROR, 32'h0, 32'hFFFF_FFFF,
+                 "ERROR after markers in the first 128 cycles out of reset");
+
+      // Events well after the reset
+      place_markers(core_cycle + 60, edges);
+      wait_until_cycle(last_edge_cycle(edges) + 20);
+      check_errors(32'hF << ERROR_MARKER_PLACE, 32'h0, 1'b0);
+    endtask
+
     // A bank swap at a strobe that falls between the control-word reads of a
     // boundary frame: all lanes keep the old bank for that frame.
     task test_swap();
@@ -1881,6 +1967,7 @@ module delavan_duc_tb;
       "symbols":   tests.test_symbols();
       "latency":   tests.test_latency();
       "resets":    tests.test_resets();
+      "settle":    tests.test_settle();
       "swap":      tests.test_swap();
       "registers": tests.test_registers();
       "bridge":    tests.test_bridge();

@@ -12,7 +12,7 @@ MODELS  := $(wildcard $(ROOT)/macros/*.sv) $(ROOT)/tests/cells/ICGx1_ASAP7_75t_R
 BENCH   := $(wildcard $(ROOT)/tb/duc_tb_*.sv) $(ROOT)/tb/delavan_duc_tb.sv
 BINARY  := $(BUILD)/obj/Vdelavan_duc_tb
 
-TESTS   := workload mixed reprime errors markers symbols latency resets swap registers bridge
+TESTS   := workload mixed reprime errors markers symbols latency resets settle swap registers bridge
 
 .PHONY: all build summary $(TESTS)
 
