@@ -182,8 +182,9 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 # GDS, netlist and parasitics of the final layout, its abstract, a timing
 # model for each corner and the constraints of each mode, resolved against
 # the built tree. Each model is written in a session of its own, so that
-# no corner's delays leak into another's.
-HANDOFF := $(BUILD)/handoff
+# no corner's delays leak into another's. The models and constraints are
+# written without input drivers, which the integration brings.
+HANDOFF ?= $(BUILD)/handoff
 MODEL_CORNERS := SS FF TT
 
 corner_libs = $(foreach vt,$(THRESHOLDS), \
@@ -195,8 +196,9 @@ corner_libs = $(foreach vt,$(THRESHOLDS), \
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef .lef _func.sdc _shift.sdc) \
                  $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_REPORTS := $(HANDOFF)/$(DESIGN)_gray_bus.rpt $(HANDOFF)/$(DESIGN)_model_check.rpt
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 
 HANDOFF_RUN = ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
               SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_func.sdc
@@ -213,21 +215,85 @@ $(HANDOFF)/$(DESIGN).spef: $(RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.spef $@
 
-$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.gds flow/handoff.tcl
-	mkdir -p $(HANDOFF)
-	$(HANDOFF_RUN) LIBS="$(call corner_libs,SS)" LEF_OUT=$(CURDIR)/$@ \
-	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/lef.log 2>&1 || { tail $(HANDOFF)/lef.log; exit 1; }
+# The abstract as written has its pins under the blockages: they are opened,
+# and the result is held to the pin edges of the interface document.
+ABSTRACT_DIR := $(HANDOFF)/abstract
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.gds flow/handoff.tcl
+$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.gds flow/handoff.tcl scripts/abstract_lef.py \
+                          scripts/check_abstract_lef.py doc/interface.rst
+	mkdir -p $(ABSTRACT_DIR)
+	$(HANDOFF_RUN) LIBS="$(call corner_libs,SS)" LEF_OUT=$(CURDIR)/$(ABSTRACT_DIR)/written.lef \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/lef.log 2>&1 || { tail $(HANDOFF)/lef.log; exit 1; }
+	python3 scripts/abstract_lef.py $(ABSTRACT_DIR)/written.lef --output $@
+	python3 scripts/check_abstract_lef.py $@ > $(ABSTRACT_DIR)/check.rpt || { cat $(ABSTRACT_DIR)/check.rpt; exit 1; }
+	tail -n 1 $(ABSTRACT_DIR)/check.rpt
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.gds flow/handoff.tcl $(SDC_ALL)
 	mkdir -p $(HANDOFF)
 	$(HANDOFF_RUN) LIBS="$(call corner_libs,$*)" LIB_NAME=$(DESIGN)_$* LIB_OUT=$(CURDIR)/$@ \
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/lib_$*.log 2>&1 || { tail $(HANDOFF)/lib_$*.log; exit 1; }
 
-$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.gds constraints/$(DESIGN)_%.sdc flow/handoff.tcl
+$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.gds $(SDC_ALL) flow/handoff.tcl
 	mkdir -p $(HANDOFF)
 	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
 	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$*.sdc LIBS="$(call corner_libs,SS)" SDC_OUT=$(CURDIR)/$@ \
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/sdc_$*.log 2>&1 || { tail $(HANDOFF)/sdc_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Model check
+# ----------------------------------------------------------------------------
+
+# Each model in a top of its own against the block's timing of the same
+# layout, on boundary arcs at SS and FF
+COMPARED_CORNERS := SS FF
+MODEL_CHECK_DIR  := $(HANDOFF)/model_check
+
+$(MODEL_CHECK_DIR)/wrapper.v: $(RESULTS)/6_final.gds scripts/model_compare.py
+	mkdir -p $(MODEL_CHECK_DIR)
+	python3 scripts/model_compare.py wrapper $(RESULTS)/6_final.v --top $(DESIGN) --name $(DESIGN)_wrapper --output $@
+
+$(MODEL_CHECK_DIR)/block_%.arcs: $(RESULTS)/6_final.gds $(SDC_ALL) scripts/model_arcs.tcl
+	mkdir -p $(MODEL_CHECK_DIR)
+	$(HANDOFF_RUN) SIDE=block LIBS="$(call corner_libs,$*)" ARCS_FILE=$(CURDIR)/$@ \
+	  $(PNR_RUN) scripts/model_arcs.tcl > $(MODEL_CHECK_DIR)/block_$*.log 2>&1 || { tail $(MODEL_CHECK_DIR)/block_$*.log; exit 1; }
+
+$(MODEL_CHECK_DIR)/model_%.arcs: $(HANDOFF)/$(DESIGN)_%.lib $(MODEL_CHECK_DIR)/block_%.arcs $(MODEL_CHECK_DIR)/wrapper.v
+	SIDE=model LIBS=$(CURDIR)/$< WRAPPER_FILE=$(CURDIR)/$(MODEL_CHECK_DIR)/wrapper.v WRAPPER_TOP=$(DESIGN)_wrapper \
+	  LOADS_FILE=$(CURDIR)/$(MODEL_CHECK_DIR)/block_$*.arcs ARCS_FILE=$(CURDIR)/$@ \
+	  $(PNR_RUN) scripts/model_arcs.tcl > $(MODEL_CHECK_DIR)/model_$*.log 2>&1 || { tail $(MODEL_CHECK_DIR)/model_$*.log; exit 1; }
+
+MODEL_ARCS := $(foreach corner,$(COMPARED_CORNERS),$(MODEL_CHECK_DIR)/block_$(corner).arcs $(MODEL_CHECK_DIR)/model_$(corner).arcs)
+.SECONDARY: $(MODEL_ARCS) $(MODEL_CHECK_DIR)/wrapper.v
+
+$(HANDOFF)/$(DESIGN)_model_check.rpt: $(MODEL_ARCS)
+	python3 scripts/model_compare.py compare $(MODEL_CHECK_DIR) --corners $(COMPARED_CORNERS) --report $@
+
+# ----------------------------------------------------------------------------
+# Gray-bus report
+# ----------------------------------------------------------------------------
+
+# The own check's sessions, one for each mode and corner, two at a time on
+# two threads each, gathered into one table a bus. The sessions write into
+# the gray_bus folder below CHECKS_DIR.
+GRAY_BUS_DIR := $(HANDOFF)/gray_bus
+
+$(HANDOFF)/$(DESIGN)_gray_bus.rpt: $(RESULTS)/6_final.def scripts/gray_bus.tcl scripts/gray_bus_report.py
+	$(MAKE) --no-print-directory -j 2 -f tools/checks.mk $(CHECK_PAIRS:%=gray-bus-%) \
+	  CHECKS_DIR=$(HANDOFF) CHECK_DEF=$(RESULTS)/6_final.def CHECK_THREADS=2
+	python3 scripts/gray_bus_report.py $(GRAY_BUS_DIR) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
+	  --design $(DESIGN) --output $@
+
+# ----------------------------------------------------------------------------
+# Tests of the hand-off checks
+# ----------------------------------------------------------------------------
+
+# The abstract check on made-up abstracts and on the built one, and the model
+# comparison on spoiled copies of the built SS model
+.PHONY: handoff-test
+
+handoff-test:
+	HANDOFF_DIR=$(CURDIR)/$(HANDOFF) LAYOUT_RUN="$(PNR_RUN)" \
+	  python3 -m unittest discover -s tests/handoff -p "test_*.py" -v
 
 # ============================================================================
 # Reports

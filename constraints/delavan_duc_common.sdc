@@ -1,18 +1,16 @@
 # ----------------------------------------------------------------------------
-# delavan_duc_common.sdc  -  drivers, loads, derates and crossings of both modes
+# delavan_duc_common.sdc  -  loads, derates and crossings of both modes
 # ----------------------------------------------------------------------------
 
 # Every crossing and asynchronous input is bounded, with no clock groups.
 set crossing_bound 720
 
 # ----------------------------------------------------------------------------
-# Drivers and loads
+# Loads
 # ----------------------------------------------------------------------------
 
 set ahb_ports [get_ports {hsel haddr htrans hwrite hsize hwdata hready hresetn
                           hreadyout hresp hrdata irq}]
-
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 set_load  4 [all_inputs]
 set_load  4 [all_outputs]

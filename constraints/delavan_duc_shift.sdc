@@ -30,6 +30,7 @@ set_clock_uncertainty        120 [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [file normalize [info script]]] delavan_duc_common.sdc]
+source [file join [file dirname [file normalize [info script]]] delavan_duc_drivers.sdc]
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------

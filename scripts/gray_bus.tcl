@@ -39,6 +39,14 @@ proc say {line} {
   }
 }
 
+# Every bit with its source and sink register goes to a second file beside
+# the report, for the hand-off report.
+set bits ""
+if {$report ne ""} {
+  set bits [open [file rootname $::env(REPORT_FILE)].bits w]
+  puts $bits [join [list limits $max_delay $max_skew] \t]
+}
+
 # ============================================================================
 # Layout, libraries and constraints
 # ============================================================================
@@ -199,14 +207,21 @@ foreach {bus source_pattern stage_pattern} $buses {
   if {![llength $reasons]} {
     set source_cells [dict values $sources]
     for {set bit 0} {$bit < $width} {incr bit} {
+      set sink [get_full_name [dict get $stages $bit]]
       set measured [bit_delay $source_cells [dict get $stages $bit] $launch_arrivals]
       if {![llength $measured]} {
         lappend reasons "bit $bit: no timed path from a clocked source register"
         lappend delays ""
+        if {$bits ne ""} {
+          puts $bits [join [list bit $bus $bit - - $sink - -] \t]
+        }
         continue
       }
       lassign $measured delay launch from to
       lappend delays $delay
+      if {$bits ne ""} {
+        puts $bits [join [list bit $bus $bit [format %.1f $delay] $launch $sink $from $to] \t]
+      }
       if {[bit_of $launch] != $bit} {
         lappend reasons "bit $bit is fed from $launch"
       }
@@ -234,6 +249,9 @@ foreach {bus source_pattern stage_pattern} $buses {
   set result [expr {[llength $reasons] ? "FAIL" : "pass"}]
   append row [format " %7s %7s  %s" [shown $worst] [shown $skew] $result]
   say $row
+  if {$bits ne ""} {
+    puts $bits [join [list bus $bus $result] \t]
+  }
   foreach reason $reasons {
     lappend details "$bus: $reason"
     incr failed
@@ -254,5 +272,6 @@ if {$failed} {
 }
 if {$report ne ""} {
   close $report
+  close $bits
 }
 exit [expr {$failed ? 1 : 0}]
