@@ -329,14 +329,14 @@ SIGNOFF_JOBS := 4
 define signoff_all
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(1) $(2) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks reset-test || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) own-checks reset-test || status=1; \
 	python3 scripts/worst_paths.py $(1)/timing/func/SS/setup.rpt > $(1)/worst_setup.txt || status=1; \
 	python3 scripts/worst_paths.py $(1)/timing/*/FF/hold.rpt > $(1)/worst_hold.txt || status=1; \
 	cat $(1)/worst_setup.txt $(1)/worst_hold.txt; \
 	exit $$status
 endef
 
-signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/3_place.def
 	$(call signoff_all,build/signoff/$(DESIGN))
 
 # The release bars leave nothing open, and the release starts from a clean
