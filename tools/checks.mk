@@ -118,7 +118,7 @@ slvt-share:
 
 # Utilization, outline, keep-outs, pins, chains and layers of the placed
 # design, which fix the outline at freeze
-floorplan-targets:
+floorplan-targets: $(RESULTS)/3_place.def
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --config flow/config.mk
 
 placed-cells:
