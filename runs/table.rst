@@ -7,10 +7,11 @@ Run table
 =========
 
 Each row is one run of the flow that decided something. Timing is at SS with
-5% OCV, from the flow's own report at the stage reached, except runs 04, 07
-and 09, whose figures are the sign-off command's (run 04's hold figure is
-the shift mode's worst, those of runs 07 and 09 the worst of both modes at
-FF, and their DRC counts the deck's markers beyond a stock block's).
+5% OCV, from the flow's own report at the stage reached, except the
+sign-off runs 04, 07, 09 and 10, whose figures are the sign-off command's
+(run 04's hold figure is the shift mode's worst, those of the later runs the
+worst of both modes at FF, and their DRC counts the deck's markers beyond a
+stock block's).
 
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
 Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells       Note
@@ -24,4 +25,5 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 07   10          sign-off   +19.6      0        +7.4     n/a         0    89,809      run 06's layout, IR drop 3.68%
 08   10          final      +8.0       0        +7.9     0           0    89,474      SRAM grids, M8 every 5.4 um, hold ECO
 09   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      run 08's layout, SIGNOFF PASS
+10   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      clean checkout, own check miss
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
