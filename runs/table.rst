@@ -8,7 +8,7 @@ Run table
 
 Each row is one run of the flow that decided something. Timing is at SS with
 5% OCV, from the flow's own report at the stage reached, except the
-sign-off runs 04, 07, 09 and 10, whose figures are the sign-off command's
+sign-off runs 04, 07, 09, 10 and 11, whose figures are the sign-off command's
 (run 04's hold figure is the shift mode's worst, those of the later runs the
 worst of both modes at FF, and their DRC counts the deck's markers beyond a
 stock block's).
@@ -26,4 +26,5 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 08   10          final      +8.0       0        +7.9     0           0    89,474      SRAM grids, M8 every 5.4 um, hold ECO
 09   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      run 08's layout, SIGNOFF PASS
 10   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      clean checkout, own check miss
+11   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      clean checkout, make signoff passes
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================

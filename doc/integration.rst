@@ -1,0 +1,225 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  -  Delavan-DUC notes for chip integration
+.. ----------------------------------------------------------------------------
+
+==============================
+Delavan-DUC integration notes
+==============================
+
+1 Block
+=======
+
+The Delavan-DUC is delivered as a hard block, ``delavan_duc``, with its GDS,
+abstract LEF, routed netlist, parasitics, a timing model for each of the SS,
+FF and TT corners, and the constraints of the ``func`` and ``shift`` modes.
+``make handoff`` builds every view from the final database into
+``build/flow/handoff``, beside the Gray-bus and latency-sweep reports. The
+figures below come from the clean-checkout run 11 (commit 79ca53b), whose
+layout is identical to run 08's.
+
+The die is 220.32 by 146.88 um (32,361 um2), with the core 1.08 um inside
+it. Signals route on M1 to M7. M8 carries only the supply mesh, and the M9
+straps are the block's supply pins. The abstract LEF closes M1 to M7 over
+the whole die, with an opening around each signal pin on its own layer,
+and keeps the M8 and M9 straps as drawn, so the top routes over the block
+only between them.
+
+The ports are grouped by interface, one edge each, as the table gives. The
+north and south pins are on M5, the west and east pins on M4. The interface
+document gives every port, its width and its clock.
+
+=======  ==================================================  ==========================
+Edge     Ports                                               Faces
+=======  ==================================================  ==========================
+west     ``lane_dataN``, ``lane_ctrlN``, ``lane_clkN``,      SerDes (adjacent)
+         ``lane_rst_nN``
+east     ``ant_data``, ``ant_valid``, ``ant_mark``           transmit link layer
+                                                             (adjacent)
+north    ``core_clk``, ``core_rst_n``, ``frame_strobe``,     clock generator, timing
+         ``hclk`` and the AHB-Lite slave                     unit, fabric router
+                                                             (distant)
+south    ``scan_en``, ``scan_in``, ``scan_out``              test access
+=======  ==================================================  ==========================
+
+2 Placement on the radio SoC
+============================
+
+The SoC carries two blocks, each feeding four antennas. Both keep the west
+edge to the SerDes and the east edge to the transmit link layer, so they
+stand one above the other. The upper block is placed R0 and the lower one
+MX, so that their south edges face each other across a shared scan channel
+and both north edges, with the clock, strobe and AHB pins, face away from
+the pair. Note that MX reverses the order of the pins along the west and
+east edges: lane 3 is then the northmost lane of the lower block, and the
+SerDes lane mapping must follow.
+
+The top must leave a routing channel along each north edge for the AHB bus
+(about 90 signals) and along each west edge for the four lanes (140
+signals). The antenna outputs (130 signals) leave the east edge straight
+into the link layer.
+
+3 Clocks
+========
+
+Each clock reaches its registers and SRAM clock pins through a tree inside
+the block. The table gives the earliest and latest sink arrival from the
+clock pin, in ps, for every clock at each corner in ``func`` mode. The
+``shift`` mode has the same trees. The figures come from the project's
+clock check in run 11.
+
+=============  ===============  ===============  ===============
+Clock          SS               TT               FF
+=============  ===============  ===============  ===============
+``core_clk``   184.4 to 260.2   143.0 to 199.6   117.5 to 168.3
+``hclk``       101.8 to 154.3   72.7 to 117.9    58.7 to 99.6
+``lane_clk0``  61.1 to 71.6     41.9 to 49.5     32.3 to 38.4
+``lane_clk1``  51.8 to 57.3     36.4 to 40.6     28.6 to 32.1
+``lane_clk2``  58.0 to 68.1     41.1 to 49.3     32.5 to 39.7
+``lane_clk3``  61.1 to 70.6     43.7 to 51.3     34.9 to 41.4
+=============  ===============  ===============  ===============
+
+The port budgets of the block count from the mean arrival of each clock's
+tree, not from the clock pin. That mean is 223.8 ps for ``core_clk`` and
+107.5 ps for ``hclk`` at SS (171.9 and 78.1 at TT, 144.7 and 63.6 at FF).
+The top must balance the block's ``core_clk`` pin against the clock of the
+link layer and of the strobe source so that the block's mean arrival lines
+up with those registers, because the antenna output has only 360 ps of its
+904 ps cycle. ``hclk`` needs the same balancing against the fabric at a far
+looser budget. The lane clocks are source-synchronous with their data, so
+only the skew between each lane clock and its data at the pins counts, and
+the lanes need no balancing against the core.
+
+4 Resets
+========
+
+``core_rst_n`` and the lane resets are asserted asynchronously and released
+through two-stage synchronizers in their own domains. ``hresetn`` is
+synchronous to ``hclk``, as AHB-Lite specifies. Each reset can be applied
+alone, and the table gives its minimum low time.
+
+=================  ===========================================
+Reset              Minimum low time
+=================  ===========================================
+``core_rst_n``     20 ns (23 core cycles, 5 hclk cycles)
+``lane_rst_nN``    4 lane cycles (43.4 ns)
+``hresetn``        4 hclk cycles (16 ns)
+=================  ===========================================
+
+At power-up every reset is held low for at least its minimum time with the
+clocks running, then released. The latency sweep releases them together and
+each alone. The registers are then written over AHB, the block is
+armed, and a frame strobe releases it. A lane reset alone drops that lane's
+carriers to zero until the next armed release after its first marker, and
+``hresetn`` alone leaves the data path running. The specification gives the
+effects of each reset in section 2.2.
+
+5 Constraints and budgets
+=========================
+
+``make handoff`` writes the constraints of each mode, resolved against the
+built trees, as ``delavan_duc_func.sdc`` and ``delavan_duc_shift.sdc``. The
+top must meet the budgets below at the block's pins. Times are in ps, input
+delays before and output delays after the mean arrival of the clock's tree
+(the lanes against their own clock pin).
+
+================  ================  =====================================  ================
+Interface         Clock             ``func``                               ``shift``
+================  ================  =====================================  ================
+Lanes in          ``lane_clkN``     input delay 3,800 max, 400 min         5,000 max, 0 min
+Frame strobe in   ``core_clk``      input delay 400 max, 0 min             5,000 max, 0 min
+Antenna out       ``core_clk``      output delay 360 max, 0 min            5,000 max, 0 min
+AHB in and out    ``hclk``          input and output delay 2,000 max,      5,000 max, 0 min
+                                    0 min
+Scan in and out   chain's clock     452 (core), 2,000 (hclk), 5,425        5,000 max, 0 min
+                                    (lanes) max, 0 min
+Resets in         none              720 to the first synchronizer stage    as ``func``
+================  ================  =====================================  ================
+
+The block's own sign-off takes every input as driven by a BUFx4 and every
+output as loaded with 4 fF (10 fF on the AHB ports). The timing models and
+the handed-off constraints carry no driving cell, so the top's own drivers
+set the input slew. The models' delay arcs carry no on-chip variation,
+while their setup and hold checks do: the top must apply the block's derate
+of 0.95 early and 1.05 late to the model's cell, or its clock-to-output
+comes out about 5% short.
+With that derate, each model agrees with the block's own timing within
+0.7 ps on the lane, AHB and antenna arcs at SS and FF (the model check of
+``make handoff`` in run 11). The
+clocks of ``shift`` are all 100 MHz with ``scan_en`` held at 1. Crossings
+between the block's clocks are bounded inside the block at 720 ps and need
+nothing from the top.
+
+6 Supply
+========
+
+The supply pins are the M9 straps, 1.6 um wide, in pairs of VDD and VSS
+1.0 um apart, every 21.6 um across the block. The sign-off's static analysis drew 159.2 mW from 0.7 V
+(about 230 mA) at TT on the testbench workload, with 2 mW for each SRAM,
+and found a worst drop of 1.29% on VDD and 1.27% on VSS with every M9 strap
+taken as a source. Of the 3% budget for each rail, 1.7% is left to the
+top's grid and bumps between the supply and the block's M9 pins.
+
+7 Scan
+======
+
+The block has 22 scan chains, which never mix clock domains: 16 on
+``core_clk`` (``scan_in[15:0]``), two on ``hclk`` (``scan_in[17:16]``) and
+one on each lane clock (``scan_in[21:18]``). The core chains hold 1,007 to
+1,011 flops each, the hclk chains 61 each and the lane chains 26 each, and
+a full load takes 1,267 shift cycles. The chains invert, since the scan
+flops give only QN, and each ends on a register with a synchronous reset,
+so every ``scan_out`` is known after reset. ``scan_en`` drives every scan
+flop and the test enable of every clock gate, and is timed as a
+``core_clk`` input. Shift runs at 100 MHz on every clock. The reset
+synchronizers are not scanned.
+
+8 Margins
+=========
+
+The worst setup slack inside the block is +12.4 ps at SS in ``func`` mode,
+and the worst hold slack +5.7 ps at FF, both from the sign-off of run 11.
+The table gives the worst slack at each interface, in ps, from the same
+sign-off's timing tables.
+
+================  =====  ========  ========  ========  ========
+Interface         Check  func SS   func FF   shift SS  shift FF
+================  =====  ========  ========  ========  ========
+Lanes in          setup  4,709.7   5,812.3   2,590.6   3,722.1
+Lanes in          hold   767.1     388.0     423.9     22.5
+Frame strobe in   setup  246.9     366.9     4,742.9   4,862.9
+Frame strobe in   hold   78.0      21.8      78.0      21.8
+Antenna out       setup  230.2     397.4     4,686.2   4,853.4
+Antenna out       hold   132.5     59.1      132.5     59.1
+AHB in            setup  863.2     1,403.8   3,863.2   4,403.8
+AHB in            hold   170.0     11.7      170.0     11.7
+AHB out           setup  1,205.1   1,560.7   4,205.1   4,560.7
+AHB out           hold   173.0     21.4      173.0     21.4
+Scan in           setup  179.8     312.1     3,675.7   4,237.6
+Scan in           hold   51.2      10.1      51.2      10.1
+Scan out          setup  124.9     269.8     3,738.6   4,265.7
+Scan out          hold   111.2     26.0      111.2     26.0
+================  =====  ========  ========  ========  ========
+
+Note that a flat timing run of the top reads hold inside a block a few ps
+worse than the block alone, because the top's parasitics and clock arrival
+replace the block's ideal boundary. The block's inside hold margin of
+5.7 ps is small against that, so the top should time the block flat, with
+its SPEF, at least once before tape-out, and not rely on the timing model
+for hold inside the block.
+
+9 Estimates and open items
+==========================
+
+These figures rest on estimates or on partial checks.
+
+- The SRAM macros have the kit's abstract views with one typical corner.
+  Their timing is derated by 10% at every corner, and their power by a
+  fixed 2 mW each, so the SRAM paths, the power and the drop are estimates.
+- The deck's DRC ran on a sample of the die's windows of 10 um (69 of 345
+  in each draw), and the router's own check covered the whole die.
+- The RTL-to-netlist check rests 1,076 of its 51,990 compare points on
+  random cycles rather than a proof.
+- The hand-off model check compares the SS and FF models only. The TT
+  model is written the same way but not compared.
+
+The README lists what is open at each release.
