@@ -19,11 +19,12 @@ LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 include tools/tools.mk
 include tools/resets.mk
 include tools/checks.mk
+include tools/sweep.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-units floorplan place cts grt route gds handoff signoff release picture report-place \
-        check-floorplan ci ci-flow ci-early ci-equiv clean FORCE
+        check-floorplan ci ci-flow ci-early ci-equiv sweep clean FORCE
 
 all: gds handoff
 
@@ -196,7 +197,8 @@ corner_libs = $(foreach vt,$(THRESHOLDS), \
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef .lef _func.sdc _shift.sdc) \
                  $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-HANDOFF_REPORTS := $(HANDOFF)/$(DESIGN)_gray_bus.rpt $(HANDOFF)/$(DESIGN)_model_check.rpt
+HANDOFF_REPORTS := $(HANDOFF)/$(DESIGN)_gray_bus.rpt $(HANDOFF)/$(DESIGN)_model_check.rpt \
+                   $(HANDOFF)/$(DESIGN)_latency_sweep.rpt
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 
@@ -284,6 +286,16 @@ $(HANDOFF)/$(DESIGN)_gray_bus.rpt: $(RESULTS)/6_final.def scripts/gray_bus.tcl s
 	  --design $(DESIGN) --output $@
 
 # ----------------------------------------------------------------------------
+# Latency sweep report
+# ----------------------------------------------------------------------------
+
+# The sweep runs again on every call, since it reads the RTL, the bench and
+# the final netlist.
+$(HANDOFF)/$(DESIGN)_latency_sweep.rpt: $(SWEEP_REPORT)
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 # Tests of the hand-off checks
 # ----------------------------------------------------------------------------
 
@@ -344,6 +356,17 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/3_place.def
 release: all
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
 	$(call signoff_all,build/signoff/release,--release)
+
+# ============================================================================
+# Latency sweep
+# ============================================================================
+
+# Releases over lane skew, lane phases, resets and programmed latencies, on
+# the RTL and the final netlist, each with the synchronizer model off and on.
+# It takes about 30 minutes on four cores and stays out of CI. A case with a
+# latency difference, or a run that fails, fails the target and leaves the
+# report in place.
+sweep: $(SWEEP_REPORT)
 
 # ============================================================================
 # Continuous integration

@@ -706,8 +706,10 @@ module delavan_duc_tb;
     // Picks the strobe so that every reader reads its marker in the middle of
     // the buffer window, moved by shift words, and arms the block. With parity
     // 0 or 1, lane 0's marker must be written with that wrap bit.
+    // A planned multiframe m (0 or more) is the only one tried.
     task arm_release(input int latency, input int shift_words, input int parity,
-                     input int limit, input bit was_running, input bit [3:0] joining);
+                     input int limit, input bit was_running, input bit [3:0] joining,
+                     input int planned = -1);
       longint delay;
       longint marker [4];
       longint low;
@@ -723,7 +725,7 @@ module delavan_duc_tb;
       delay = latency - fixed_delay;
       reg_write(REG_LATENCY, latency);
       found = 1'b0;
-      for (m = 0; m < 400 && !found; m++) begin
+      for (m = (planned >= 0) ? planned : 0; m < ((planned >= 0) ? planned + 1 : 400) && !found; m++) begin
         bit usable;
         usable = 1'b1;
         for (int n = 0; n < 4; n++) begin
@@ -1328,6 +1330,267 @@ module delavan_duc_tb;
       place_markers(core_cycle + 60, edges);
       wait_until_cycle(last_edge_cycle(edges) + 20);
       check_errors(32'hF << ERROR_MARKER_PLACE, 32'h0, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Latency sweep
+    // ------------------------------------------------------------------------
+
+    task lane_shape(input int n, input longint origin, input longint start);
+      case (n)
+        0: u_lane0.shape_clock(lane_period_ps, origin, 3, 1500, start);
+        1: u_lane1.shape_clock(lane_period_ps, origin, 3, 1500, start);
+        2: u_lane2.shape_clock(lane_period_ps, origin, 3, 1500, start);
+        default: u_lane3.shape_clock(lane_period_ps, origin, 3, 1500, start);
+      endcase
+    endtask
+
+    task lane_clock_start(input int n, input longint origin, input longint start);
+      case (n)
+        0: u_lane0.start_clock(lane_period_ps, origin, 3, 1500, start);
+        1: u_lane1.start_clock(lane_period_ps, origin, 3, 1500, start);
+        2: u_lane2.start_clock(lane_period_ps, origin, 3, 1500, start);
+        default: u_lane3.start_clock(lane_period_ps, origin, 3, 1500, start);
+      endcase
+    endtask
+
+    // Phase of time t against core_clk, in ps from the last core edge
+    function longint core_phase_ps(input longint t);
+      longint offset;
+      offset = (t - core_origin_ps) % core_period_ps;
+      return (offset < 0) ? offset + core_period_ps : offset;
+    endfunction
+
+    // Time nearest to t whose phase against core_clk is phase_ps
+    function longint snap_to_phase(input longint t, input longint phase_ps);
+      longint moved;
+      moved = t - core_phase_ps(t) + phase_ps;
+      if (moved - t > core_period_ps / 2) moved -= core_period_ps;
+      if (t - moved > core_period_ps / 2) moved += core_period_ps;
+      return moved;
+    endfunction
+
+    // Places each lane's clock so that its marker at edge marker_edge comes
+    // at the lane's phase and rank within the skew. The earliest lane is
+    // placed first, the latest at the skew from it but never beyond 40 ns,
+    // and the lanes between at their share of it. Wander is included.
+    task start_sweep_clocks(input real skew_ns, input int phase [4], input int rank [4],
+                            input longint marker_edge, output longint marker_time [4]);
+      longint phase_ps [4];
+      longint wander_start [4];
+      longint anchor_time;
+      longint spread;
+      int     earliest;
+      int     latest;
+      wander_start = '{0, 500, 1000, 1500};
+      for (int n = 0; n < 4; n++) begin
+        phase_ps[n] = (longint'(phase[n]) * core_period_ps + 4) / 8;
+        if (rank[n] == 0) earliest = n;
+        if (rank[n] == 3) latest = n;
+      end
+      anchor_time = cycle_time_ps(cycle_at_or_after(now_ps() + 300_000 + marker_edge * lane_period_ps));
+
+      marker_time[earliest] = snap_to_phase(anchor_time, phase_ps[earliest]);
+      marker_time[latest]   = snap_to_phase(marker_time[earliest] + longint'($rtoi(skew_ns * 1000.0 + 0.5)),
+                                            phase_ps[latest]);
+      if (marker_time[latest] - marker_time[earliest] > 40_000) marker_time[latest] -= core_period_ps;
+      spread = marker_time[latest] - marker_time[earliest];
+      for (int n = 0; n < 4; n++)
+        if (rank[n] == 1 || rank[n] == 2)
+          marker_time[n] = snap_to_phase(marker_time[earliest] + spread * rank[n] / 3, phase_ps[n]);
+
+      // The shape at origin 0 gives the wander at the marker edge
+      for (int n = 0; n < 4; n++) begin
+        longint origin;
+        lane_shape(n, 0, wander_start[n]);
+        origin = marker_time[n] - lane_rise(n, marker_edge);
+        lane_clock_start(n, origin, wander_start[n]);
+      end
+    endtask
+
+    // Every reset at its minimum length, all asserted at one falling edge of
+    // hclk
+    task all_resets_pulse();
+      @(negedge hclk);
+      core_rst_n = 1'b0;
+      lane_rst_n = 4'b0000;
+      hresetn    = 1'b0;
+      u_monitor.pause();
+      strobe_next = -1;
+      running     = 1'b0;
+      fork
+        begin
+          repeat (4) @(posedge hclk);
+          @(negedge hclk);
+          hresetn = 1'b1;
+        end
+        begin
+          #(23 * core_period_ps / 1000.0);
+          core_rst_n = 1'b1;
+          u_monitor.go_quiet();
+        end
+        begin
+          #(4 * lane_period_ps / 1000.0);
+          lane_rst_n = 4'b1111;
+          for (int n = 0; n < 4; n++) lane_reset_end[n] = lane_cycle(n);
+        end
+      join
+    endtask
+
+    // One case of the sweep. A first release at FIXED_DELAY + 200 runs while
+    // the case's reset is applied, alone or all together, at its minimum
+    // length. The measured release follows at a planned multiframe, whose
+    // markers come at the case's skew and lane phases.
+    task test_sweep();
+      int          stream_edge  = 16;
+      int          first_frame  = 1;
+      int          second_frame = 4;
+      int          first_limit  = 100;
+      int          limit        = 200;
+      string       label;
+      string       reset_kind;
+      string       text;
+      real         skew_ns;
+      int          phase [4];
+      int          rank [4];
+      int          latency;
+      int          seed;
+      int          reset_lane;
+      longint      marker_edge;
+      longint      marker_time [4];
+      longint      marker_phase [4];
+      longint      earliest;
+      longint      latest;
+      logic [31:0] data;
+      logic [31:0] allowed;
+      bit          error;
+      bit          core_was_reset;
+      int          measured;
+
+      // Case
+      if (!$value$plusargs("case=%s", label)) label = "sweep";
+      if (!$value$plusargs("skew_ns=%f", skew_ns)) skew_ns = 0.0;
+      if (!$value$plusargs("reset=%s", reset_kind)) reset_kind = "none";
+      if (!$value$plusargs("latency=%d", latency)) latency = fixed_delay;
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      if (!$value$plusargs("phases=%s", text)) text = "0,0,0,0";
+      if ($sscanf(text, "%d,%d,%d,%d", phase[0], phase[1], phase[2], phase[3]) != 4)
+        fail($sformatf("sweep: phases %s are not four numbers", text));
+      if (!$value$plusargs("order=%s", text)) text = "0,1,2,3";
+      if ($sscanf(text, "%d,%d,%d,%d", rank[0], rank[1], rank[2], rank[3]) != 4)
+        fail($sformatf("sweep: order %s is not four numbers", text));
+      for (int n = 0; n < 4; n++) begin
+        int count;
+        count = 0;
+        for (int j = 0; j < 4; j++) if (rank[j] == n) count++;
+        if (count != 1) fail($sformatf("sweep: order %0d,%0d,%0d,%0d is not a permutation of 0 to 3",
+                                       rank[0], rank[1], rank[2], rank[3]));
+        if (phase[n] < 0 || phase[n] > 7) fail($sformatf("sweep: lane %0d phase %0d outside 0 to 7", n, phase[n]));
+      end
+      reset_lane = -1;
+      for (int n = 0; n < 4; n++)
+        if (reset_kind == $sformatf("lane%0d", n)) reset_lane = n;
+      if (reset_lane < 0 && reset_kind != "none" && reset_kind != "core" && reset_kind != "hresetn" &&
+          reset_kind != "all")
+        fail($sformatf("sweep: unknown reset %s", reset_kind));
+      if (skew_ns < 0.0 || skew_ns > 40.0) fail($sformatf("sweep: skew %0.2f ns outside 0 to 40 ns", skew_ns));
+      if (latency < fixed_delay || latency > 65535)
+        fail($sformatf("sweep: latency %0d outside FIXED_DELAY to 65535", latency));
+      if (failures > 0) return;
+      $display("SWEEP case %s seed %0d: skew %0.2f ns, phases %0d,%0d,%0d,%0d eighths, order %0d,%0d,%0d,%0d, reset %s, latency %0d",
+               label, seed, skew_ns, phase[0], phase[1], phase[2], phase[3], rank[0], rank[1], rank[2], rank[3],
+               reset_kind, latency);
+
+      load_case("workload");
+      setup_case();
+
+      // Lanes held in reset while their clocks start at the case's phases
+      lane_rst_n = 4'b0000;
+      marker_edge = stream_edge + longint'(second_frame) * multiframe_words;
+      start_sweep_clocks(skew_ns, phase, rank, marker_edge, marker_time);
+      for (int n = 0; n < 4; n++) while (lane_cycle(n) < 5) @(negedge core_clk);
+      lane_rst_n = 4'b1111;
+      for (int n = 0; n < 4; n++) begin
+        lane_reset_end[n] = lane_cycle(n);
+        lane_start(n, stream_edge);
+        lane_first_marker[n] = marker_edge_from(n, lane_reset_end[n] + 4);
+      end
+
+      // First release, in traffic when the reset comes. Its read is 12 words
+      // early, so that a run still sending after the reset marks in other
+      // cycles than the measured one.
+      release_latency = -1;
+      arm_release(fixed_delay + 200, -12, -1, first_limit, 1'b0, 4'hF, first_frame);
+      if (release_latency < 0) return;
+      check_release(4'hF);
+      u_monitor.wait_index(first_limit, release_strobe + fixed_delay + 200 + 5 * first_limit + 2000);
+
+      core_was_reset = 1'b0;
+      allowed = 32'h0;
+      if (reset_lane >= 0) begin
+        int at_index;
+        at_index = u_monitor.index;
+        async_reset_pulse(reset_lane, 4 * lane_period_ps, REG_STATUS, data, error);
+        if (error) fail($sformatf("access after lane %0d reset ended with ERROR", reset_lane));
+        u_monitor.compare_until[reset_lane] = at_index;
+        if (reset_lane == 0) u_monitor.mark_until = at_index;
+        lane_first_marker[reset_lane] = marker_edge_from(reset_lane, lane_reset_end[reset_lane] + 4);
+        allowed |= (32'h1 << (ERROR_LANE_LOST + reset_lane)) | (32'h1 << (ERROR_OVERFLOW + reset_lane));
+      end else if (reset_kind == "core") begin
+        async_reset_pulse(4, 23 * core_period_ps, REG_ID, data, error);
+        running = 1'b0;
+        strobe_next = -1;
+        core_was_reset = 1'b1;
+        if (!error && data !== BLOCK_ID) fail($sformatf("first access after core reset reads %08h", data));
+      end else if (reset_kind == "hresetn") begin
+        hresetn_pulse(REG_LATENCY, data, error);
+        if (error || data !== fixed_delay + 200)
+          fail($sformatf("first access after hresetn: %s, LATENCY %08h", error ? "ERROR" : "OKAY", data));
+      end else if (reset_kind == "all") begin
+        all_resets_pulse();
+        core_was_reset = 1'b1;
+        for (int n = 0; n < 4; n++) lane_first_marker[n] = marker_edge_from(n, lane_reset_end[n] + 4);
+      end
+      if (core_was_reset) begin
+        read_until_okay(REG_ID, BLOCK_ID, "ID after core reset");
+        check_read(REG_LATENCY, 32'h0, 32'hFFFF_FFFF, "LATENCY after core reset");
+        reg_write(REG_MULTIFRAME, case_units);
+      end else begin
+        allowed |= 32'h1 << ERROR_STROBE;
+      end
+
+      // Measured release
+      release_latency = -1;
+      arm_release(latency, 0, -1, limit, running, 4'hF, second_frame);
+      if (release_latency < 0) return;
+      check_release(4'hF);
+      u_monitor.wait_index(limit, release_strobe + latency + 5 * limit + 2000);
+      check_frame();
+      check_errors(32'h0, allowed, 1'b1);
+
+      // Markers as placed
+      earliest = -1;
+      latest   = -1;
+      for (int n = 0; n < 4; n++) begin
+        longint t;
+        t = lane_rise(n, release_marker_edge[n]);
+        marker_phase[n] = core_phase_ps(t);
+        if (release_marker_edge[n] != marker_edge || t != marker_time[n])
+          fail($sformatf("sweep: lane %0d released on edge %0d at %0d ps, planned edge %0d at %0d ps", n,
+                         release_marker_edge[n], t, marker_edge, marker_time[n]));
+        if (marker_phase[n] != (longint'(phase[n]) * core_period_ps + 4) / 8)
+          fail($sformatf("sweep: lane %0d marker at phase %0d ps", n, marker_phase[n]));
+        if (earliest < 0 || t < earliest) earliest = t;
+        if (latest < 0 || t > latest) latest = t;
+      end
+      measured = (u_monitor.latency_count == 2) ? u_monitor.last_latency : -1;
+      if (u_monitor.latency_count != 2) fail($sformatf("%0d of 2 latencies measured", u_monitor.latency_count));
+      if (u_monitor.latency_error_max != 0)
+        fail($sformatf("latency error of %0d cycles", u_monitor.latency_error_max));
+      $display("SWEEP result %s: skew %0.3f ns, phases %0d,%0d,%0d,%0d ps, reset %s, latency %0d, measured %s, difference %s",
+               label, (latest - earliest) / 1000.0, marker_phase[0], marker_phase[1], marker_phase[2],
+               marker_phase[3], reset_kind, latency, (measured < 0) ? "none" : $sformatf("%0d", measured),
+               (measured < 0) ? "none" : $sformatf("%0d", measured - latency));
     endtask
 
     // A bank swap at a strobe that falls between the control-word reads of a
@@ -1939,11 +2202,14 @@ module delavan_duc_tb;
     lane_rst_n = 4'b0000;
     hresetn    = 1'b0;
 
-    // Lanes: own phase offset and a slow triangular wander each
-    u_lane0.start_clock(lane_period_ps, 1100, 3, 1500, 0);
-    u_lane1.start_clock(lane_period_ps, 1500, 3, 1500, 500);
-    u_lane2.start_clock(lane_period_ps, 1900, 3, 1500, 1000);
-    u_lane3.start_clock(lane_period_ps, 2300, 3, 1500, 1500);
+    // Lanes: own phase offset and a slow triangular wander each. The sweep
+    // starts them later, at the phases of its case.
+    if (test_name != "sweep") begin
+      u_lane0.start_clock(lane_period_ps, 1100, 3, 1500, 0);
+      u_lane1.start_clock(lane_period_ps, 1500, 3, 1500, 500);
+      u_lane2.start_clock(lane_period_ps, 1900, 3, 1500, 1000);
+      u_lane3.start_clock(lane_period_ps, 2300, 3, 1500, 1500);
+    end
     $display("RUN test %s, core_clk %0d ps, lane clocks %0d ps, hclk %0d ps", test_name,
              core_period_ps, lane_period_ps, hclk_period_ps);
 
@@ -1957,6 +2223,11 @@ module delavan_duc_tb;
     join_none
 
     tests.power_up();
+
+    // The synchronizer model can hold the core's reset state in hclk a cycle
+    // longer than the ten core cycles that power-up allows, and a bridged
+    // access then ends with ERROR, so the sweep waits for the bridge first.
+    if (test_name == "sweep") tests.read_until_okay(REG_ID, BLOCK_ID, "ID after power-up");
     tests.read_fixed_delay();
     case (test_name)
       "workload":  tests.test_workload();
@@ -1968,6 +2239,7 @@ module delavan_duc_tb;
       "latency":   tests.test_latency();
       "resets":    tests.test_resets();
       "settle":    tests.test_settle();
+      "sweep":     tests.test_sweep();
       "swap":      tests.test_swap();
       "registers": tests.test_registers();
       "bridge":    tests.test_bridge();

@@ -52,7 +52,8 @@ module duc_tb_lane_driver (
     word_count = count;
   endtask
 
-  task automatic start_clock(input longint period, input longint origin,
+  // The shape alone, so that edge times can be read before the clock starts
+  task automatic shape_clock(input longint period, input longint origin,
                              input longint step, input longint span,
                              input longint start);
     period_ps      = period;
@@ -60,7 +61,13 @@ module duc_tb_lane_driver (
     wander_step_ps = step;
     wander_span_ps = span;
     wander_start   = start;
-    clock_on       = 1'b1;
+  endtask
+
+  task automatic start_clock(input longint period, input longint origin,
+                             input longint step, input longint span,
+                             input longint start);
+    shape_clock(period, origin, step, span, start);
+    clock_on = 1'b1;
   endtask
 
   task automatic start_stream(input longint first_edge);

@@ -13,7 +13,9 @@ from liberty import read_cells, to_verilog  # noqa: E402
 
 # Registers change one picosecond after their clock edge, so that a zero-delay
 # clock tree with more levels on one flop than on its neighbour cannot let a
-# value run through two flops of a chain on one edge.
+# value run through two flops of a chain on one edge. --register-delay 0
+# leaves it out for Verilator, which runs the final netlist about 75 times
+# slower with it. The bench's latency run printed the same log both ways.
 REGISTER_DELAY = "#1 "
 
 PRESET_CLEAR = {"L": "1'b0", "H": "1'b1", "X": "1'bx"}
@@ -113,7 +115,11 @@ def main():
     parser.add_argument("--lib", action="append", required=True, help="Liberty file (repeat)")
     parser.add_argument("--netlist", action="append", required=True, help="netlist whose cells are modelled")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--register-delay", type=int, default=1, help="register delay in ps (0 for none)")
     args = parser.parse_args()
+
+    global REGISTER_DELAY
+    REGISTER_DELAY = f"#{args.register_delay} " if args.register_delay > 0 else ""
 
     wanted = netlist_cells(args.netlist)
     cells = read_cells(args.lib, wanted)
