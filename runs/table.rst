@@ -27,4 +27,5 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 09   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      run 08's layout, SIGNOFF PASS
 10   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      clean checkout, own check miss
 11   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      clean checkout, make signoff passes
+12   10          sweep      n/a        n/a      n/a      n/a         n/a  89,474      latency sweep, 0 cycles, 416 runs
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
