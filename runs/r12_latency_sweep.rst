@@ -25,6 +25,15 @@ netlist. The files were those of commit d7be1cb, run in the working copy
 before it was committed. An earlier pass of the same cases, while the
 report was written, gave the same verdicts.
 
+Each case also measures a first release before its reset, so 416 more
+latencies were checked, all exact. With the synchronizer model on, the
+bench's first register read after power-up could end with ERROR for some
+seeds, because the core's reset state reached hclk a cycle later. The
+specification (section 9) gives ERROR for an access that starts while the
+core is in reset, so the sweep mode reads ``ID`` until OKAY first, and the
+other runs are unchanged: their logs equal those of the bench before the
+sweep, line for line.
+
 1 What the run left unchecked
 =============================
 
@@ -34,5 +43,9 @@ report was written, gave the same verdicts.
 - The model makes a change one cycle late at random, per bit. It does not
   model a metastable value that resolves to the old level and then to the
   new one within a cycle, which the two-stage synchronizers are there for.
-- The skew column gives the skew that the bench achieved in each case,
-  which is not exactly the nominal step.
+- The skew column gives the skew that the bench achieved in each case.
+  Each lane keeps its exact phase, so the achieved skew lands within half
+  a core period of the nominal 4 ns step (0 to 39.889 ns in all).
+- The netlist runs with the model held off use the same wrapped netlist
+  with ``+sync_jitter=0``. An earlier pass on the unwrapped netlist in a
+  build of its own also passed.
