@@ -63,8 +63,8 @@ $(SWEEP_DIR)/views/wrapped.v $(SWEEP_DIR)/views/wrappers.sv &: $(SWEEP_NETLIST) 
 # final netlist with its first stages wrapped. The netlist's model-off runs
 # take +sync_jitter=0, which holds every wrapper's D at the cell's own input,
 # so one netlist build serves both. The RTL builds go two at a time with two
-# jobs each, and the netlist build alone with four. -O1 keeps the netlist's
-# build to some minutes, and its runs to some seconds a case.
+# jobs each, and the netlist build alone with four. With -O1 the netlist
+# builds in about 11 minutes, and a case runs in 7 to 40 seconds.
 SWEEP_BUILDS := rtl rtl_jitter netlist
 
 SWEEP_BUILD_JOBS_rtl        := 2
