@@ -8,10 +8,10 @@ Run table
 
 Each row is one run of the flow that decided something. Timing is at SS with
 5% OCV, from the flow's own report at the stage reached, except the
-sign-off runs 04, 07, 09, 10 and 11, whose figures are the sign-off command's
-(run 04's hold figure is the shift mode's worst, those of the later runs the
-worst of both modes at FF, and their DRC counts the deck's markers beyond a
-stock block's).
+sign-off runs 04, 07, 09, 10, 11 and 13, whose figures are the sign-off
+command's (run 04's hold figure is the shift mode's worst, those of the
+later runs the worst of both modes at FF, and their DRC counts the deck's
+markers beyond a stock block's). Run 13 made release 1.0.
 
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
 Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells       Note
@@ -28,4 +28,5 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 10   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      clean checkout, own check miss
 11   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      clean checkout, make signoff passes
 12   10          sweep      n/a        n/a      n/a      n/a         n/a  89,474      latency sweep, 0 cycles, 416 runs
+13   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      make release passes: release 1.0
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
