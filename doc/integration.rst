@@ -15,7 +15,9 @@ FF and TT corners, and the constraints of the ``func`` and ``shift`` modes.
 ``make handoff`` builds every view from the final database into
 ``build/flow/handoff``, beside the Gray-bus and latency-sweep reports. The
 figures below come from the clean-checkout run 11 (commit 79ca53b), whose
-layout is identical to run 08's.
+layout is identical to run 08's. The release run 13 (release 1.0, commit
+6297aa5) rebuilt the same layout and views byte for byte, the GDS but for
+its dates, and repeated every figure given here.
 
 The die is 220.32 by 146.88 um (32,361 um2), with the core 1.08 um inside
 it. Signals route on M1 to M7. M8 carries only the supply mesh, and the M9
