@@ -246,8 +246,8 @@ $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/$(DESIG
 # ----------------------------------------------------------------------------
 
 # Each model in a top of its own against the block's timing of the same
-# layout, on boundary arcs at SS and FF
-COMPARED_CORNERS := SS FF
+# layout, on boundary arcs at every corner of a model
+COMPARED_CORNERS := $(MODEL_CORNERS)
 MODEL_CHECK_DIR  := $(HANDOFF)/model_check
 
 $(MODEL_CHECK_DIR)/wrapper.v: $(RESULTS)/6_final.gds scripts/model_compare.py
@@ -265,7 +265,6 @@ $(MODEL_CHECK_DIR)/model_%.arcs: $(HANDOFF)/$(DESIGN)_%.lib $(MODEL_CHECK_DIR)/b
 	  $(PNR_RUN) scripts/model_arcs.tcl > $(MODEL_CHECK_DIR)/model_$*.log 2>&1 || { tail $(MODEL_CHECK_DIR)/model_$*.log; exit 1; }
 
 MODEL_ARCS := $(foreach corner,$(COMPARED_CORNERS),$(MODEL_CHECK_DIR)/block_$(corner).arcs $(MODEL_CHECK_DIR)/model_$(corner).arcs)
-.SECONDARY: $(MODEL_ARCS) $(MODEL_CHECK_DIR)/wrapper.v
 
 $(HANDOFF)/$(DESIGN)_model_check.rpt: $(MODEL_ARCS)
 	python3 scripts/model_compare.py compare $(MODEL_CHECK_DIR) --corners $(COMPARED_CORNERS) --report $@
