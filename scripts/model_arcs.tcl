@@ -30,19 +30,26 @@ foreach lib $::env(LIBS) {
 }
 
 # Ports and their clocks. Every input gives a setup and a hold arc, every
-# output a late and an early clock-to-output arc.
+# output a late and an early clock-to-output arc. The functional constraints
+# time the scan ports too, one chain of each kind of clock here.
 set input_arcs {
   lane_data0[0]   lane_clk0
   lane_data3[31]  lane_clk3
   lane_ctrl1      lane_clk1
   haddr[2]        hclk
   hwdata[31]      hclk
+  scan_in[0]      core_clk
+  scan_in[16]     hclk
+  scan_in[18]     lane_clk0
 }
 set output_arcs {
   ant_data[0]     core_clk
   ant_data[127]   core_clk
   hrdata[0]       hclk
   hrdata[31]      hclk
+  scan_out[0]     core_clk
+  scan_out[16]    hclk
+  scan_out[18]    lane_clk0
 }
 
 set arcs [open $::env(ARCS_FILE) w]
