@@ -143,11 +143,12 @@ the handed-off constraints carry no driving cell, so the top's own drivers
 set the input slew. The models' delay arcs carry no on-chip variation,
 while their setup and hold checks do: the top must apply the block's derate
 of 0.95 early and 1.05 late to the model's cell, or its clock-to-output
-comes out about 5% short.
-With that derate, each model agrees with the block's own timing within
-0.7 ps on the lane, AHB and antenna arcs at SS and FF (the model check of
-``make handoff`` in run 11), and within 0.8 ps at TT (run 14). The
-clocks of ``shift`` are all 100 MHz with ``scan_en`` held at 1. Crossings
+comes out about 5% short. With that derate, each model agrees with the
+block's own timing within 0.7 ps on the lane, AHB and antenna arcs at SS
+and FF (the model check of ``make handoff`` in run 11), and all three
+models within 0.8 ps on these arcs and on the scan ports of a core, an
+hclk and a lane chain (run 14). The clocks of ``shift`` are all 100 MHz
+with ``scan_en`` held at 1. Crossings
 between the block's clocks are bounded inside the block at 720 ps and need
 nothing from the top.
 
@@ -221,9 +222,8 @@ These figures rest on estimates or on partial checks.
   in each draw), and the router's own check covered the whole die.
 - The RTL-to-netlist check rests 1,076 of its 51,990 compare points on
   random cycles rather than a proof.
-- The hand-off model check compares the models on the ``func`` arcs of
-  the lanes, the AHB and the antenna output (at TT since run 14). The
-  ``shift`` constraints are written but not compared, and the scan ports
-  have no arc in the check.
+- The hand-off model check compares the models on ``func`` arcs of the
+  lanes, the AHB, the antenna output and (since run 14) the scan ports, at
+  SS, FF and TT. The ``shift`` constraints are written but not compared.
 
 The README lists what is open at each release.
