@@ -181,12 +181,20 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 # ============================================================================
 
 # GDS, netlist and parasitics of the final layout, its abstract, a timing
-# model for each corner and the constraints of each mode, resolved against
-# the built tree. Each model is written in a session of its own, so that
-# no corner's delays leak into another's. The models and constraints are
-# written without input drivers, which the integration brings.
+# model for each corner and the constraints of each mode at each corner,
+# resolved against the built tree. Each model and each set of constraints is
+# written in a session of its own, so that no corner's delays leak into
+# another's: the port budgets count from the register nearest the tree's
+# mean arrival, which differs from corner to corner. The models and
+# constraints are written without input drivers, which the integration
+# brings.
 HANDOFF ?= $(BUILD)/handoff
 MODEL_CORNERS := SS FF TT
+
+# A mode and corner pair, named MODE_CORNER
+HANDOFF_PAIRS := $(foreach mode,$(CHECK_MODES),$(addprefix $(mode)_,$(MODEL_CORNERS)))
+pair_mode   = $(word 1,$(subst _, ,$(1)))
+pair_corner = $(word 2,$(subst _, ,$(1)))
 
 corner_libs = $(foreach vt,$(THRESHOLDS), \
                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -195,10 +203,11 @@ corner_libs = $(foreach vt,$(THRESHOLDS), \
                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) $(MACRO_LIBS)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef .lef _func.sdc _shift.sdc) \
+HANDOFF_SDC   := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF)/$(DESIGN)_$(pair).sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef .lef) $(HANDOFF_SDC) \
                  $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 HANDOFF_REPORTS := $(HANDOFF)/$(DESIGN)_gray_bus.rpt $(HANDOFF)/$(DESIGN)_model_check.rpt \
-                   $(HANDOFF)/$(DESIGN)_latency_sweep.rpt
+                   $(HANDOFF)/$(DESIGN)_constraint_check.rpt $(HANDOFF)/$(DESIGN)_latency_sweep.rpt
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 
@@ -235,10 +244,11 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.gds flow/handoff.tcl $(SDC_ALL)
 	$(HANDOFF_RUN) LIBS="$(call corner_libs,$*)" LIB_NAME=$(DESIGN)_$* LIB_OUT=$(CURDIR)/$@ \
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/lib_$*.log 2>&1 || { tail $(HANDOFF)/lib_$*.log; exit 1; }
 
-$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.gds $(SDC_ALL) flow/handoff.tcl
+$(HANDOFF_SDC): $(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.gds $(SDC_ALL) flow/handoff.tcl
 	mkdir -p $(HANDOFF)
 	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
-	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$*.sdc LIBS="$(call corner_libs,SS)" SDC_OUT=$(CURDIR)/$@ \
+	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$(call pair_mode,$*).sdc \
+	  LIBS="$(call corner_libs,$(call pair_corner,$*))" SDC_OUT=$(CURDIR)/$@ \
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/sdc_$*.log 2>&1 || { tail $(HANDOFF)/sdc_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -270,6 +280,40 @@ $(HANDOFF)/$(DESIGN)_model_check.rpt: $(MODEL_ARCS)
 	python3 scripts/model_compare.py compare $(MODEL_CHECK_DIR) --corners $(COMPARED_CORNERS) --report $@
 
 # ----------------------------------------------------------------------------
+# Constraint check
+# ----------------------------------------------------------------------------
+
+# The worst setup and hold slack at every port of the final layout, under the
+# project's constraints of each mode and under those handed off for that mode
+# and corner, at every corner; the two must agree. A file is named by mode
+# and corner.
+CONSTRAINT_CHECK_DIR := $(HANDOFF)/constraint_check
+
+$(CONSTRAINT_CHECK_DIR)/own_%.slacks: $(RESULTS)/6_final.gds $(SDC_ALL) scripts/port_slacks.tcl
+	mkdir -p $(CONSTRAINT_CHECK_DIR)
+	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
+	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$(call pair_mode,$*).sdc \
+	  LIBS="$(call corner_libs,$(call pair_corner,$*))" SLACKS_FILE=$(CURDIR)/$@ \
+	  $(PNR_RUN) scripts/port_slacks.tcl > $(CONSTRAINT_CHECK_DIR)/own_$*.log 2>&1 \
+	  || { tail $(CONSTRAINT_CHECK_DIR)/own_$*.log; exit 1; }
+
+$(CONSTRAINT_CHECK_DIR)/handoff_%.slacks: $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN)_%.sdc scripts/port_slacks.tcl
+	mkdir -p $(CONSTRAINT_CHECK_DIR)
+	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
+	  SDC_FILE=$(CURDIR)/$(HANDOFF)/$(DESIGN)_$*.sdc \
+	  LIBS="$(call corner_libs,$(call pair_corner,$*))" SLACKS_FILE=$(CURDIR)/$@ \
+	  $(PNR_RUN) scripts/port_slacks.tcl > $(CONSTRAINT_CHECK_DIR)/handoff_$*.log 2>&1 \
+	  || { tail $(CONSTRAINT_CHECK_DIR)/handoff_$*.log; exit 1; }
+
+CONSTRAINT_SLACKS := $(foreach pair,$(HANDOFF_PAIRS), \
+                       $(CONSTRAINT_CHECK_DIR)/own_$(pair).slacks $(CONSTRAINT_CHECK_DIR)/handoff_$(pair).slacks)
+
+$(HANDOFF)/$(DESIGN)_constraint_check.rpt: $(CONSTRAINT_SLACKS) scripts/constraint_compare.py
+	python3 scripts/constraint_compare.py $(CONSTRAINT_CHECK_DIR) --modes $(CHECK_MODES) \
+	  --corners $(MODEL_CORNERS) --report $@ > /dev/null || { cat $@; exit 1; }
+	tail -n 1 $@
+
+# ----------------------------------------------------------------------------
 # Gray-bus report
 # ----------------------------------------------------------------------------
 
@@ -298,12 +342,13 @@ $(HANDOFF)/$(DESIGN)_latency_sweep.rpt: $(SWEEP_REPORT)
 # Tests of the hand-off checks
 # ----------------------------------------------------------------------------
 
-# The abstract check on made-up abstracts and on the built one, and the model
-# comparison on spoiled copies of the built SS model
+# The abstract check on made-up abstracts and on the built one, the model
+# comparison on spoiled copies of the built SS model, and the constraint
+# comparison on spoiled copies of the built shift constraints and slacks
 .PHONY: handoff-test
 
 handoff-test:
-	HANDOFF_DIR=$(CURDIR)/$(HANDOFF) LAYOUT_RUN="$(PNR_RUN)" \
+	HANDOFF_DIR=$(CURDIR)/$(HANDOFF) LAYOUT_RUN="$(PNR_RUN)" SS_LIBS="$(call corner_libs,SS)" \
 	  python3 -m unittest discover -s tests/handoff -p "test_*.py" -v
 
 # ============================================================================
