@@ -30,4 +30,5 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 12   10          sweep      n/a        n/a      n/a      n/a         n/a  89,474      latency sweep, 0 cycles, 416 runs
 13   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      make release passes: release 1.0
 14   10          hand-off   n/a        n/a      n/a      n/a         n/a  89,474      TT and scan-port model check, 0.8 ps
+15   10          hand-off   n/a        n/a      n/a      n/a         n/a  89,474      constraints at each corner, 0 ps
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
