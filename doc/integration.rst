@@ -118,8 +118,14 @@ effects of each reset in section 2.2.
 5 Constraints and budgets
 =========================
 
-``make handoff`` writes the constraints of each mode, resolved against the
-built trees, as ``delavan_duc_func.sdc`` and ``delavan_duc_shift.sdc``. The
+``make handoff`` writes the constraints of each mode at each corner,
+resolved against the built trees, as ``delavan_duc_MODE_CORNER.sdc`` (for
+example ``delavan_duc_func_FF.sdc``). Each corner has its own file because
+the budgets count from the register nearest the tree's mean arrival, which
+differs from corner to corner; a file written at one corner and read at
+another is off by up to 14.7 ps (run 15). Under each file, every port of
+the block times exactly as under the block's own constraints at that
+corner (the constraint check of ``make handoff``, run 15). The
 top must meet the budgets below at the block's pins. Times are in ps, input
 delays before and output delays after the mean arrival of the clock's tree
 (the lanes against their own clock pin).
@@ -140,7 +146,12 @@ Resets in         none              720 to the first synchronizer stage    as ``
 The block's own sign-off takes every input as driven by a BUFx4 and every
 output as loaded with 4 fF (10 fF on the AHB ports). The timing models and
 the handed-off constraints carry no driving cell, so the top's own drivers
-set the input slew. The models' delay arcs carry no on-chip variation,
+set the input slew. That slew matters for hold: with an ideal input edge,
+``scan_in[17]`` and ``hwdata[6]`` miss hold by 5.8 and 1.1 ps at FF, where
+the block's BUFx4 driver leaves +10.1 and +11.7 ps on the scan and AHB
+inputs (run 15). The models give each input's hold requirement against its
+slew, so the top's timing with its real drivers decides. The models' delay
+arcs carry no on-chip variation,
 while their setup and hold checks do: the top must apply the block's derate
 of 0.95 early and 1.05 late to the model's cell, or its clock-to-output
 comes out about 5% short. With that derate, each model agrees with the
@@ -148,8 +159,7 @@ block's own timing within 0.7 ps on the lane, AHB and antenna arcs at SS
 and FF (the model check of ``make handoff`` in run 11), and all three
 models within 0.8 ps on these arcs and on the scan ports of a core, an
 hclk and a lane chain (run 14). The clocks of ``shift`` are all 100 MHz
-with ``scan_en`` held at 1. Crossings
-between the block's clocks are bounded inside the block at 720 ps and need
+with ``scan_en`` held at 1. Crossings between the block's clocks are bounded inside the block at 720 ps and need
 nothing from the top.
 
 6 Supply
@@ -224,6 +234,8 @@ These figures rest on estimates or on partial checks.
   random cycles rather than a proof.
 - The hand-off model check compares the models on ``func`` arcs of the
   lanes, the AHB, the antenna output and (since run 14) the scan ports, at
-  SS, FF and TT. The ``shift`` constraints are written but not compared.
+  SS, FF and TT. The handed-off constraints are compared through the
+  timing of every port (run 15); the exceptions inside the block are
+  compared only through their effect on the port paths.
 
 The README lists what is open at each release.
