@@ -76,3 +76,13 @@ so. The figures of the comparison are not sign-off figures.
 - The first pass was run on the working copy before commit 70f7bf9; the
   second pass and the tests ran on that commit's files, in the clone of
   run 13, with ``make`` on four threads (3.5 minutes for the 18 sessions).
+
+5 Clean checkout
+================
+
+A fresh clone of commit bc14479 with an empty build folder then ran
+``make`` whole, in 3,350 s on four threads beside a CI run. It rebuilt the
+final DEF byte for byte, wrote the six constraint files, and passed the
+model, constraint and Gray-bus checks and the latency sweep (416 releases,
+zero difference). Its constraint and model check reports and constraint
+files are byte-identical to those of the second pass above.
