@@ -61,8 +61,8 @@ check_spef = $(firstword $(wildcard $(basename $(CHECK_DEF))_$(1).spef $(basenam
 # ============================================================================
 
 CHECK_PAIRS = $(foreach mode,$(CHECK_MODES),$(addprefix $(mode)-,$(CHECK_CORNERS)))
-pair_mode   = $(firstword $(subst -, ,$(1)))
-pair_corner = $(lastword $(subst -, ,$(1)))
+check_pair_mode   = $(firstword $(subst -, ,$(1)))
+check_pair_corner = $(lastword $(subst -, ,$(1)))
 
 # One OpenROAD session for each mode and corner; its exit status is kept, so
 # that every pair runs and is reported.
@@ -70,11 +70,11 @@ pair_corner = $(lastword $(subst -, ,$(1)))
 define sta_check
 	@mkdir -p $(3)
 	@rm -f $(3)/$(2).rpt $(3)/$(2).status
-	@echo "$(notdir $(1)): $(call pair_mode,$(2)) at $(call pair_corner,$(2))"
-	@DEF_FILE=$(abspath $(CHECK_DEF)) SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$(call pair_mode,$(2)).sdc \
-	  MODE=$(call pair_mode,$(2)) CORNER=$(call pair_corner,$(2)) LEFS="$(CHECK_LEFS)" \
-	  LIBS="$(strip $(call check_libs,$(call pair_corner,$(2))))" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SPEF_FILE="$(call check_spef,$(call pair_corner,$(2)))" REPORT_FILE=$(abspath $(3))/$(2).rpt \
+	@echo "$(notdir $(1)): $(call check_pair_mode,$(2)) at $(call check_pair_corner,$(2))"
+	@DEF_FILE=$(abspath $(CHECK_DEF)) SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$(call check_pair_mode,$(2)).sdc \
+	  MODE=$(call check_pair_mode,$(2)) CORNER=$(call check_pair_corner,$(2)) LEFS="$(CHECK_LEFS)" \
+	  LIBS="$(strip $(call check_libs,$(call check_pair_corner,$(2))))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPEF_FILE="$(call check_spef,$(call check_pair_corner,$(2)))" REPORT_FILE=$(abspath $(3))/$(2).rpt \
 	  openroad -no_splash -exit -threads $(CHECK_THREADS) $(1) > $(3)/$(2).log 2>&1; \
 	  echo $$? > $(3)/$(2).status
 endef
