@@ -24,7 +24,7 @@ include tools/sweep.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-units floorplan place cts grt route gds handoff signoff release picture report-place \
-        check-floorplan ci ci-flow ci-early ci-equiv sweep clean FORCE
+        check-floorplan make-names ci ci-flow ci-early ci-equiv sweep clean FORCE
 
 all: gds handoff
 
@@ -193,8 +193,8 @@ MODEL_CORNERS := SS FF TT
 
 # A mode and corner pair, named MODE_CORNER
 HANDOFF_PAIRS := $(foreach mode,$(CHECK_MODES),$(addprefix $(mode)_,$(MODEL_CORNERS)))
-pair_mode   = $(word 1,$(subst _, ,$(1)))
-pair_corner = $(word 2,$(subst _, ,$(1)))
+handoff_mode   = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
 
 corner_libs = $(foreach vt,$(THRESHOLDS), \
                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -247,8 +247,8 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.gds flow/handoff.tcl $(SDC_ALL)
 $(HANDOFF_SDC): $(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.gds $(SDC_ALL) flow/handoff.tcl
 	mkdir -p $(HANDOFF)
 	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
-	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$(call pair_mode,$*).sdc \
-	  LIBS="$(call corner_libs,$(call pair_corner,$*))" SDC_OUT=$(CURDIR)/$@ \
+	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$(call handoff_mode,$*).sdc \
+	  LIBS="$(call corner_libs,$(call handoff_corner,$*))" SDC_OUT=$(CURDIR)/$@ \
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/sdc_$*.log 2>&1 || { tail $(HANDOFF)/sdc_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -292,8 +292,8 @@ CONSTRAINT_CHECK_DIR := $(HANDOFF)/constraint_check
 $(CONSTRAINT_CHECK_DIR)/own_%.slacks: $(RESULTS)/6_final.gds $(SDC_ALL) scripts/port_slacks.tcl
 	mkdir -p $(CONSTRAINT_CHECK_DIR)
 	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
-	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$(call pair_mode,$*).sdc \
-	  LIBS="$(call corner_libs,$(call pair_corner,$*))" SLACKS_FILE=$(CURDIR)/$@ \
+	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$(call handoff_mode,$*).sdc \
+	  LIBS="$(call corner_libs,$(call handoff_corner,$*))" SLACKS_FILE=$(CURDIR)/$@ \
 	  $(PNR_RUN) scripts/port_slacks.tcl > $(CONSTRAINT_CHECK_DIR)/own_$*.log 2>&1 \
 	  || { tail $(CONSTRAINT_CHECK_DIR)/own_$*.log; exit 1; }
 
@@ -301,7 +301,7 @@ $(CONSTRAINT_CHECK_DIR)/handoff_%.slacks: $(RESULTS)/6_final.gds $(HANDOFF)/$(DE
 	mkdir -p $(CONSTRAINT_CHECK_DIR)
 	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
 	  SDC_FILE=$(CURDIR)/$(HANDOFF)/$(DESIGN)_$*.sdc \
-	  LIBS="$(call corner_libs,$(call pair_corner,$*))" SLACKS_FILE=$(CURDIR)/$@ \
+	  LIBS="$(call corner_libs,$(call handoff_corner,$*))" SLACKS_FILE=$(CURDIR)/$@ \
 	  $(PNR_RUN) scripts/port_slacks.tcl > $(CONSTRAINT_CHECK_DIR)/handoff_$*.log 2>&1 \
 	  || { tail $(CONSTRAINT_CHECK_DIR)/handoff_$*.log; exit 1; }
 
@@ -455,7 +455,13 @@ ci-equiv: $(RESULTS)/3_3_place_gp.odb
 # constraints judged early in every mode.
 SIGNOFF_CORES := 8
 
-ci:
+# Every variable and function is defined in one make file only, since make
+# keeps the last definition that it reads.
+make-names:
+	python3 scripts/make_names.py Makefile
+	python3 -m unittest discover -s tests/make_names -v
+
+ci: make-names
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 	python3 tests/model/test_model.py
