@@ -130,7 +130,8 @@ module delavan_duc #(
     .fill               (lane_fill[0]),
     .err_marker_missing (err_marker_missing[0]),
     .err_marker_place   (err_marker_place[0]),
-    .err_overflow       (err_overflow[0])
+    .err_overflow       (err_overflow[0]),
+    .scan_en            (scan_en)
   );
 
   duc_lane #(.LANE(1)) u_lane1 (
@@ -152,7 +153,8 @@ module delavan_duc #(
     .fill               (lane_fill[1]),
     .err_marker_missing (err_marker_missing[1]),
     .err_marker_place   (err_marker_place[1]),
-    .err_overflow       (err_overflow[1])
+    .err_overflow       (err_overflow[1]),
+    .scan_en            (scan_en)
   );
 
   duc_lane #(.LANE(2)) u_lane2 (
@@ -174,7 +176,8 @@ module delavan_duc #(
     .fill               (lane_fill[2]),
     .err_marker_missing (err_marker_missing[2]),
     .err_marker_place   (err_marker_place[2]),
-    .err_overflow       (err_overflow[2])
+    .err_overflow       (err_overflow[2]),
+    .scan_en            (scan_en)
   );
 
   duc_lane #(.LANE(3)) u_lane3 (
@@ -196,7 +199,8 @@ module delavan_duc #(
     .fill               (lane_fill[3]),
     .err_marker_missing (err_marker_missing[3]),
     .err_marker_place   (err_marker_place[3]),
-    .err_overflow       (err_overflow[3])
+    .err_overflow       (err_overflow[3]),
+    .scan_en            (scan_en)
   );
 
   // --------------------------------------------------------------------------
@@ -308,7 +312,8 @@ module delavan_duc #(
     .prof_read_bank     (prof_read_bank),
     .prof_read_addr     (prof_read_addr),
     .prof_read_ack      (prof_read_ack),
-    .prof_read_data     (prof_read_data)
+    .prof_read_data     (prof_read_data),
+    .scan_en            (scan_en)
   );
 
   // --------------------------------------------------------------------------
@@ -369,7 +374,8 @@ module delavan_duc #(
     .ramp_addr          (ramp_addr),
     .ramp_wdata         (ramp_wdata),
     .ramp_ack           (ramp_ack),
-    .ramp_rdata         (ramp_rdata)
+    .ramp_rdata         (ramp_rdata),
+    .scan_en            (scan_en)
   );
 
   // --------------------------------------------------------------------------
@@ -432,7 +438,8 @@ module delavan_duc #(
     .coef_read_data    (coef_read_data),
     .err_drop          (err_drop),
     .reprime_clear     (reprime_clear),
-    .reprime_max       (reprime_max)
+    .reprime_max       (reprime_max),
+    .scan_en           (scan_en)
   );
 
   // --------------------------------------------------------------------------
@@ -520,7 +527,8 @@ module delavan_duc #(
     .out_x              (nco_x),
     .out_y              (nco_y),
     .out_symbol_start   (nco_symbol_start),
-    .out_restart        (nco_restart)
+    .out_restart        (nco_restart),
+    .scan_en            (scan_en)
   );
 
   duc_combiner u_combiner (

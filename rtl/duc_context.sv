@@ -57,7 +57,10 @@ module duc_context (
   input  logic             prof_read_bank,
   input  logic [6:0]       prof_read_addr,
   output logic             prof_read_ack,
-  output logic [63:0]      prof_read_data
+  output logic [63:0]      prof_read_data,
+
+  // Test
+  input  logic             scan_en
 );
 
   import duc_pkg::*;
@@ -262,7 +265,8 @@ module duc_context (
     .write_en   (prof_write_en[0]),
     .write_addr (prof_write_addr),
     .write_data (prof_write_data),
-    .write_mask (prof_write_mask)
+    .write_mask (prof_write_mask),
+    .scan_en    (scan_en)
   );
 
   duc_regfile_128x64 u_profile_bank1 (
@@ -274,7 +278,8 @@ module duc_context (
     .write_en   (prof_write_en[1]),
     .write_addr (prof_write_addr),
     .write_data (prof_write_data),
-    .write_mask (prof_write_mask)
+    .write_mask (prof_write_mask),
+    .scan_en    (scan_en)
   );
 
   // Bridged read data comes straight from the macro in the cycle of the

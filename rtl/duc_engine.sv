@@ -48,7 +48,10 @@ module duc_engine #(
   // Status
   output logic        err_drop,
   input  logic        reprime_clear,
-  output logic [7:0]  reprime_max
+  output logic [7:0]  reprime_max,
+
+  // Test
+  input  logic        scan_en
 );
 
   // --------------------------------------------------------------------------
@@ -261,7 +264,8 @@ module duc_engine #(
     .write_en   (history_write_en[0]),
     .write_addr (write_addr),
     .write_data ({2{write_sample}}),
-    .write_mask (write_mask)
+    .write_mask (write_mask),
+    .scan_en    (scan_en)
   );
 
   duc_regfile_128x64 u_history1 (
@@ -273,7 +277,8 @@ module duc_engine #(
     .write_en   (history_write_en[1]),
     .write_addr (write_addr),
     .write_data ({2{write_sample}}),
-    .write_mask (write_mask)
+    .write_mask (write_mask),
+    .scan_en    (scan_en)
   );
 
   duc_regfile_128x64 u_history2 (
@@ -285,7 +290,8 @@ module duc_engine #(
     .write_en   (history_write_en[2]),
     .write_addr (write_addr),
     .write_data ({2{write_sample}}),
-    .write_mask (write_mask)
+    .write_mask (write_mask),
+    .scan_en    (scan_en)
   );
 
   duc_regfile_128x64 u_history3 (
@@ -297,7 +303,8 @@ module duc_engine #(
     .write_en   (history_write_en[3]),
     .write_addr (write_addr),
     .write_data ({2{write_sample}}),
-    .write_mask (write_mask)
+    .write_mask (write_mask),
+    .scan_en    (scan_en)
   );
 
   duc_regfile_128x64 u_history4 (
@@ -309,7 +316,8 @@ module duc_engine #(
     .write_en   (history_write_en[4]),
     .write_addr (write_addr),
     .write_data ({2{write_sample}}),
-    .write_mask (write_mask)
+    .write_mask (write_mask),
+    .scan_en    (scan_en)
   );
 
   duc_regfile_128x64 u_history5 (
@@ -321,7 +329,8 @@ module duc_engine #(
     .write_en   (history_write_en[5]),
     .write_addr (write_addr),
     .write_data ({2{write_sample}}),
-    .write_mask (write_mask)
+    .write_mask (write_mask),
+    .scan_en    (scan_en)
   );
 
   duc_regfile_128x64 u_history6 (
@@ -333,7 +342,8 @@ module duc_engine #(
     .write_en   (history_write_en[6]),
     .write_addr (write_addr),
     .write_data ({2{write_sample}}),
-    .write_mask (write_mask)
+    .write_mask (write_mask),
+    .scan_en    (scan_en)
   );
 
   duc_regfile_128x64 u_history7 (
@@ -345,7 +355,8 @@ module duc_engine #(
     .write_en   (history_write_en[7]),
     .write_addr (write_addr),
     .write_data ({2{write_sample}}),
-    .write_mask (write_mask)
+    .write_mask (write_mask),
+    .scan_en    (scan_en)
   );
 
   // Read registers beside the history macros
@@ -416,7 +427,8 @@ module duc_engine #(
     .write_en   (coef_write_en),
     .write_addr (coef_write_addr),
     .write_data (coef_write_data),
-    .write_mask (coef_write_mask)
+    .write_mask (coef_write_mask),
+    .scan_en    (scan_en)
   );
 
   duc_regfile_64x64 u_coef1 (
@@ -428,7 +440,8 @@ module duc_engine #(
     .write_en   (coef_write_en),
     .write_addr (coef_write_addr),
     .write_data (coef_write_data),
-    .write_mask (coef_write_mask)
+    .write_mask (coef_write_mask),
+    .scan_en    (scan_en)
   );
 
   duc_regfile_64x64 u_coef2 (
@@ -440,7 +453,8 @@ module duc_engine #(
     .write_en   (coef_write_en),
     .write_addr (coef_write_addr),
     .write_data (coef_write_data),
-    .write_mask (coef_write_mask)
+    .write_mask (coef_write_mask),
+    .scan_en    (scan_en)
   );
 
   duc_regfile_64x64 u_coef3 (
@@ -452,7 +466,8 @@ module duc_engine #(
     .write_en   (coef_write_en),
     .write_addr (coef_write_addr),
     .write_data (coef_write_data),
-    .write_mask (coef_write_mask)
+    .write_mask (coef_write_mask),
+    .scan_en    (scan_en)
   );
 
   // Read registers beside the coefficient macros
@@ -613,7 +628,8 @@ module duc_engine #(
       .coef_word          (coef_side[m % 4]),
       .job_start          (mac_job_start[m]),
       .result_write       (mac_result_write[m]),
-      .result_value       (mac_result_value[m])
+      .result_value       (mac_result_value[m]),
+      .scan_en            (scan_en)
     );
   end
 
@@ -644,7 +660,8 @@ module duc_engine #(
     .cf_new_profile     (cf_new_profile),
     .cf_symbol_start    (cf_symbol_start),
     .cf_restart         (cf_restart),
-    .err_drop           (err_drop)
+    .err_drop           (err_drop),
+    .scan_en            (scan_en)
   );
 
   // --------------------------------------------------------------------------

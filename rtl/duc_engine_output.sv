@@ -33,7 +33,10 @@ module duc_engine_output #(
   output logic                       cf_new_profile,
   output logic                       cf_symbol_start,
   output logic                       cf_restart,
-  output logic                       err_drop
+  output logic                       err_drop,
+
+  // Test
+  input  logic                       scan_en
 );
 
   // --------------------------------------------------------------------------

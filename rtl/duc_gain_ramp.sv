@@ -42,7 +42,10 @@ module duc_gain_ramp (
   input  logic [7:0]  ramp_addr,
   input  logic [31:0] ramp_wdata,
   output logic        ramp_ack,
-  output logic [31:0] ramp_rdata
+  output logic [31:0] ramp_rdata,
+
+  // Test
+  input  logic        scan_en
 );
 
   // --------------------------------------------------------------------------
@@ -108,7 +111,8 @@ module duc_gain_ramp (
     .write_en   (bridge_issue && ramp_write),
     .addr       (table_read ? position_now : ramp_addr),
     .write_data (ramp_wdata),
-    .read_data  (table_data)
+    .read_data  (table_data),
+    .scan_en    (scan_en)
   );
 
   assign ramp_rdata = table_data;

@@ -26,7 +26,10 @@ module duc_lane #(
   output logic [6:0]  fill,
   output logic        err_marker_missing,
   output logic        err_marker_place,
-  output logic        err_overflow
+  output logic        err_overflow,
+
+  // Test
+  input  logic        scan_en
 );
 
   // --------------------------------------------------------------------------
@@ -86,7 +89,8 @@ module duc_lane #(
     .write_en   (write_en),
     .write_addr (write_addr),
     .write_data ({31'd0, lane_ctrl, lane_data}),
-    .write_mask ({64{1'b1}})
+    .write_mask ({64{1'b1}}),
+    .scan_en    (scan_en)
   );
 
   // --------------------------------------------------------------------------

@@ -35,7 +35,10 @@ module duc_mac #(
   // Result
   output logic             job_start,
   output logic             result_write,
-  output logic [31:0]      result_value
+  output logic [31:0]      result_value,
+
+  // Test
+  input  logic             scan_en
 );
 
   localparam logic [1:0]  SLOT  = 2'(COEF_SLOT);

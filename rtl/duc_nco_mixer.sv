@@ -23,7 +23,10 @@ module duc_nco_mixer (
   output logic [1:0][19:0] out_x,
   output logic [1:0][19:0] out_y,
   output logic             out_symbol_start,
-  output logic             out_restart
+  output logic             out_restart,
+
+  // Test
+  input  logic             scan_en
 );
 
   localparam int CARRIERS = 8;

@@ -8,11 +8,23 @@ module duc_ram_256x32 (
   input  logic        write_en,
   input  logic [7:0]  addr,
   input  logic [31:0] write_data,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  input  logic        scan_en
 );
 
+  // The clock runs only in the cycles that access the RAM, which holds its
+  // read data between accesses. Shift mode opens the gate.
+  logic gclk;
+
+  duc_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (gclk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (gclk),
     .ce_in   (enable),
     .we_in   (write_en),
     .addr_in (addr),

@@ -11,15 +11,35 @@ module duc_regfile_128x64 (
   input  logic        write_en,
   input  logic [6:0]  write_addr,
   input  logic [63:0] write_data,
-  input  logic [63:0] write_mask
+  input  logic [63:0] write_mask,
+  input  logic        scan_en
 );
 
+  // Each port's clock runs only in the cycles that it reads or writes; the
+  // macro holds its read data between reads. Shift mode opens both gates.
+  logic read_gclk;
+  logic write_gclk;
+
+  duc_clock_gate u_read_gate (
+    .clk       (read_clk),
+    .enable    (read_en),
+    .scan_en   (scan_en),
+    .gated_clk (read_gclk)
+  );
+
+  duc_clock_gate u_write_gate (
+    .clk       (write_clk),
+    .enable    (write_en),
+    .scan_en   (scan_en),
+    .gated_clk (write_gclk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (read_clk),
+    .rclk      (read_gclk),
     .ren_in    (read_en),
     .raddr_in  (read_addr),
     .rdata_out (read_data),
-    .wclk      (write_clk),
+    .wclk      (write_gclk),
     .wen_in    (write_en),
     .waddr_in  (write_addr),
     .wdata_in  (write_data),

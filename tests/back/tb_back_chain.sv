@@ -139,7 +139,8 @@ module tb_back_chain;
     .out_x              (nco_x),
     .out_y              (nco_y),
     .out_symbol_start   (nco_symbol_start),
-    .out_restart        (nco_restart)
+    .out_restart        (nco_restart),
+    .scan_en            (1'b0)
   );
 
   duc_combiner u_combiner (

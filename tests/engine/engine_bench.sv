@@ -109,7 +109,8 @@ module engine_bench #(
     .coef_read_data    (coef_read_data),
     .err_drop          (err_drop),
     .reprime_clear     (reprime_clear),
-    .reprime_max       (reprime_max)
+    .reprime_max       (reprime_max),
+    .scan_en           (1'b0)
   );
 
   // --------------------------------------------------------------------------

@@ -1,4 +1,6 @@
 rtl/duc_pkg.sv
+tests/cells/ICGx1_ASAP7_75t_R.sv
+rtl/duc_clock_gate.sv
 macros/fakeregfile_128x64.sv
 macros/fakeregfile_64x64.sv
 rtl/duc_regfile_128x64.sv

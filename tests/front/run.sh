@@ -13,6 +13,8 @@ sources=(
   rtl/duc_pkg.sv
   rtl/duc_sync.sv
   rtl/duc_reset_sync.sv
+  tests/cells/ICGx1_ASAP7_75t_R.sv
+  rtl/duc_clock_gate.sv
   rtl/duc_regfile_64x64.sv
   rtl/duc_regfile_128x64.sv
   rtl/duc_ram_256x32.sv

@@ -23,6 +23,7 @@ module tb_front_context;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #(CORE_PERIOD / 2) clk = ~clk;
   always #(HCLK_PERIOD / 2) hclk = ~hclk;

@@ -17,6 +17,7 @@ module tb_front_gain;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #(CORE_PERIOD / 2) clk = ~clk;
 

@@ -177,7 +177,8 @@ module tb_front_lanes;
       .fill               (lane_fill[n]),
       .err_marker_missing (err_marker_missing[n]),
       .err_marker_place   (err_marker_place[n]),
-      .err_overflow       (err_overflow[n])
+      .err_overflow       (err_overflow[n]),
+      .scan_en            (1'b0)
     );
   end
 
@@ -270,7 +271,8 @@ module tb_front_lanes;
     .prof_read_bank     (1'b0),
     .prof_read_addr     (7'd0),
     .prof_read_ack      (prof_read_ack),
-    .prof_read_data     (prof_read_data)
+    .prof_read_data     (prof_read_data),
+    .scan_en            (1'b0)
   );
 
   logic        gain_valid;
@@ -322,7 +324,8 @@ module tb_front_lanes;
     .ramp_addr          (8'd0),
     .ramp_wdata         (32'd0),
     .ramp_ack           (ramp_ack),
-    .ramp_rdata         (ramp_rdata)
+    .ramp_rdata         (ramp_rdata),
+    .scan_en            (1'b0)
   );
 
   // --------------------------------------------------------------------------
