@@ -9,7 +9,9 @@ if {[info exists ::env(TOOL_CTS_TCL)]} {
 
 # The tree builder would put the SRAMs on a tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off the clock nets here
-# and tapped from the register tree once it is built (post_cts.tcl).
+# and tapped from the register tree once it is built (post_cts.tcl). Where
+# a port's own clock gate drives the pin, the gate's clock input is taken
+# off instead, and the pin's arrival is still the one that is tuned.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -23,8 +25,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$net eq "NULL"} {
       continue
     }
-    lappend ::macro_clock_pins [list $iterm [$net getName]]
-    $iterm disconnect
+    set tapped $iterm
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$other isOutputSignal] && [string match ICG* [$master getName]]} {
+        set tapped [[$other getInst] findITerm CLK]
+        set net [$tapped getNet]
+      }
+    }
+    lappend ::macro_clock_pins [list $tapped [$net getName] $iterm]
+    $tapped disconnect
   }
 }
 puts "Macro clock pins taken off their clocks: [llength $::macro_clock_pins]"

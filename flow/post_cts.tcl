@@ -128,14 +128,15 @@ estimate_parasitics -placement
 set means {}
 set taps {}
 foreach entry $::macro_clock_pins {
-  lassign $entry iterm clock
+  lassign $entry iterm clock sink
   if {![dict exists $means $clock]} {
     dict set means $clock [mean_register_latency $clock]
     dict set candidates $clock [tap_candidates $clock]
   }
   set target [expr {[dict get $means $clock] - $lead}]
   lassign [iterm_location $iterm] x y
-  lassign [choose_tap [dict get $candidates $clock] $x $y $target 25.0] net arrival location distance
+  set buffer_delay [expr {$iterm eq $sink ? 25.0 : 25.0 + $::env(MACRO_GATE_DELAY)}]
+  lassign [choose_tap [dict get $candidates $clock] $x $y $target $buffer_delay] net arrival location distance
 
   set name "clock_tap_[llength $taps]"
   set buffer [odb::dbInst_create $block $tap_master $name]
@@ -155,7 +156,7 @@ foreach entry $::macro_clock_pins {
     [$end findITerm Y] connect $tap_net
   }
   $iterm connect $tap_net
-  lappend taps [list $iterm $clock $buffer $target $arrival $distance]
+  lappend taps [list $iterm $clock $buffer $target $arrival $distance $sink]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -164,8 +165,8 @@ estimate_parasitics -placement
 for {set round 0} {$round < 2} {incr round} {
   set chosen {}
   foreach tap $taps {
-    lassign $tap iterm clock buffer target arrival distance
-    set delay [expr {[get_property [sta_pin $iterm] arrival_max_rise] - $arrival - 0.4 * $distance}]
+    lassign $tap iterm clock buffer target arrival distance sink
+    set delay [expr {[get_property [sta_pin $sink] arrival_max_rise] - $arrival - 0.4 * $distance}]
     lassign [iterm_location $iterm] x y
     set input [$buffer findITerm A]
     if {abs($arrival + $delay + 0.4 * $distance - $target) > 8.0} {
@@ -178,7 +179,7 @@ for {set round 0} {$round < 2} {incr round} {
       $input connect $net
       $buffer setLocation {*}$location
     }
-    lappend chosen [list $iterm $clock $buffer $target $arrival $distance]
+    lappend chosen [list $iterm $clock $buffer $target $arrival $distance $sink]
   }
   set taps $chosen
   detailed_placement
@@ -216,7 +217,7 @@ foreach master $sizes {
   estimate_parasitics -placement
   foreach tap $taps {
     set iterm [lindex $tap 0]
-    dict set trials $iterm $master [get_property [sta_pin $iterm] arrival_max_rise]
+    dict set trials $iterm $master [get_property [sta_pin [lindex $tap 6]] arrival_max_rise]
   }
 }
 
@@ -249,11 +250,11 @@ detailed_placement
 estimate_parasitics -placement
 
 foreach tap $taps {
-  lassign $tap iterm clock buffer
+  lassign $tap iterm clock buffer target arrival distance sink
   set target [expr {[dict get $means $clock] - $lead}]
   puts [format "Clock tap %-40s %-10s target %6.1f ps, arrival %6.1f ps" \
-    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $clock $target \
-    [get_property [sta_pin $iterm] arrival_max_rise]]
+    "[[$sink getInst] getName]/[[$sink getMTerm] getName]" $clock $target \
+    [get_property [sta_pin $sink] arrival_max_rise]]
 }
 set_dont_touch [get_cells clock_tap_*]
 
