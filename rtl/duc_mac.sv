@@ -81,6 +81,8 @@ module duc_mac #(
   logic [4:0] pending_zero_taps;
   logic       pending_cancel;
   logic       pending_to_read;
+  logic       pending_enable;
+  logic       pending_clk;
 
   assign pending_cancel  = cancel && (cancel_carrier == pending_carrier);
   assign pending_to_read = pending_valid && (pending_left == 5'd5);
@@ -109,15 +111,22 @@ module duc_mac #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      pending_carrier      <= issue_carrier;
-      pending_context      <= issue_context;
-      pending_history_word <= issue_history_word;
-      pending_coef_word    <= issue_coef_word;
-      pending_parity       <= !cycle_phase[0];
-      pending_zero_taps    <= issue_zero_taps;
-    end
+  assign pending_enable = issue;
+
+  duc_clock_gate u_gate_pending (
+    .clk       (clk),
+    .enable    (pending_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_carrier      <= issue_carrier;
+    pending_context      <= issue_context;
+    pending_history_word <= issue_history_word;
+    pending_coef_word    <= issue_coef_word;
+    pending_parity       <= !cycle_phase[0];
+    pending_zero_taps    <= issue_zero_taps;
   end
 
   // --------------------------------------------------------------------------
@@ -207,6 +216,10 @@ module duc_mac #(
   logic [63:0] history_data;
   logic [31:0] history_high;
   logic [63:0] coef_data;
+  logic        history_data_enable;
+  logic        history_data_clk;
+  logic        coef_data_enable;
+  logic        coef_data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,14 +244,30 @@ module duc_mac #(
     history_zero_d2   <= history_zero_d1;
   end
 
-  always_ff @(posedge clk) begin
-    if (history_load_d2) begin
-      history_data[63:32] <= history_zero_d2[1] ? 32'd0 : history_word[history_source_d2][63:32];
-      history_data[31:0]  <= history_zero_d2[0] ? 32'd0 : history_word[history_source_d2][31:0];
-    end
-    if (coef_load_d2) begin
-      coef_data <= coef_word;
-    end
+  assign history_data_enable = history_load_d2;
+  assign coef_data_enable    = coef_load_d2;
+
+  duc_clock_gate u_gate_history_data (
+    .clk       (clk),
+    .enable    (history_data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (history_data_clk)
+  );
+
+  duc_clock_gate u_gate_coef_data (
+    .clk       (clk),
+    .enable    (coef_data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (coef_data_clk)
+  );
+
+  always_ff @(posedge history_data_clk) begin
+    history_data[63:32] <= history_zero_d2[1] ? 32'd0 : history_word[history_source_d2][63:32];
+    history_data[31:0]  <= history_zero_d2[0] ? 32'd0 : history_word[history_source_d2][31:0];
+  end
+
+  always_ff @(posedge coef_data_clk) begin
+    coef_data <= coef_word;
   end
 
   // --------------------------------------------------------------------------
@@ -248,6 +277,8 @@ module duc_mac #(
   logic       tap_active;
   logic [4:0] tap_count;
   logic       tap_load;
+  logic       history_high_enable;
+  logic       history_high_clk;
 
   assign tap_load  = pending_valid && (pending_left == 5'd1) && !pending_cancel;
   assign job_start = tap_active && (tap_count == 5'd0);
@@ -269,10 +300,17 @@ module duc_mac #(
 
   // The next job's first word can land while the high half of the last word
   // is still to be used, so that half is kept here
-  always_ff @(posedge clk) begin
-    if (tap_active && !tap_count[0]) begin
-      history_high <= history_data[63:32];
-    end
+  assign history_high_enable = tap_active && !tap_count[0];
+
+  duc_clock_gate u_gate_history_high (
+    .clk       (clk),
+    .enable    (history_high_enable),
+    .scan_en   (scan_en),
+    .gated_clk (history_high_clk)
+  );
+
+  always_ff @(posedge history_high_clk) begin
+    history_high <= history_data[63:32];
   end
 
   logic [31:0] tap_sample;
@@ -319,6 +357,8 @@ module duc_mac #(
   logic               sum_last;
   logic signed [36:0] sum_i;
   logic signed [36:0] sum_q;
+  logic               sum_enable;
+  logic               sum_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -340,11 +380,18 @@ module duc_mac #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum_i <= (product_first ? ROUND : sum_i) + 37'(product_i);
-      sum_q <= (product_first ? ROUND : sum_q) + 37'(product_q);
-    end
+  assign sum_enable = product_valid;
+
+  duc_clock_gate u_gate_sum (
+    .clk       (clk),
+    .enable    (sum_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_i <= (product_first ? ROUND : sum_i) + 37'(product_i);
+    sum_q <= (product_first ? ROUND : sum_q) + 37'(product_q);
   end
 
   // --------------------------------------------------------------------------
@@ -354,6 +401,8 @@ module duc_mac #(
   logic [15:0] round_i;
   logic [15:0] round_q;
   logic [31:0] result;
+  logic        result_enable;
+  logic        result_clk;
 
   assign round_i = (sum_i[36:30] == {7{sum_i[36]}}) ? sum_i[30:15] : {sum_i[36], {15{~sum_i[36]}}};
   assign round_q = (sum_q[36:30] == {7{sum_q[36]}}) ? sum_q[30:15] : {sum_q[36], {15{~sum_q[36]}}};
@@ -362,10 +411,17 @@ module duc_mac #(
   assign result_write = sum_last;
   assign result_value = sum_last ? {round_i, round_q} : result;
 
-  always_ff @(posedge clk) begin
-    if (sum_last) begin
-      result <= {round_i, round_q};
-    end
+  assign result_enable = sum_last;
+
+  duc_clock_gate u_gate_result (
+    .clk       (clk),
+    .enable    (result_enable),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= {round_i, round_q};
   end
 
 endmodule
