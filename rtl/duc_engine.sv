@@ -164,15 +164,25 @@ module duc_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gain_valid) begin
-      entry_carrier      <= gain_carrier;
-      entry_phase        <= job_phase + 2'd1;
-      entry_context      <= job_context;
-      entry_zero_taps    <= job_zero_taps;
-      entry_history_word <= job_history_word;
-      entry_coef_word    <= job_coef_word + 6'd5;
-    end
+  logic entry_enable;
+  logic entry_clk;
+
+  assign entry_enable = gain_valid;
+
+  duc_clock_gate u_gate_entry (
+    .clk       (clk),
+    .enable    (entry_enable),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_carrier      <= gain_carrier;
+    entry_phase        <= job_phase + 2'd1;
+    entry_context      <= job_context;
+    entry_zero_taps    <= job_zero_taps;
+    entry_history_word <= job_history_word;
+    entry_coef_word    <= job_coef_word + 6'd5;
   end
 
   // --------------------------------------------------------------------------
@@ -203,11 +213,26 @@ module duc_engine #(
     end
   end
 
+  logic write_data_enable;
+  logic write_data_clk;
+
+  assign write_data_enable = gain_valid && gain_new;
+
+  duc_clock_gate u_gate_write_data (
+    .clk       (clk),
+    .enable    (write_data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_carrier <= gain_carrier;
+    write_sample  <= {gain_i, gain_q};
+  end
+
   always_ff @(posedge clk) begin
-    if (gain_valid && gain_new) begin
-      write_carrier <= gain_carrier;
-      write_addr    <= {job_context, newest};
-      write_sample  <= {gain_i, gain_q};
+    if (write_data_enable) begin
+      write_addr <= {job_context, newest};
     end else if (write_valid && !write_second) begin
       write_addr[5:0] <= write_addr[5:0] + 6'd1;
     end
@@ -239,7 +264,12 @@ module duc_engine #(
   logic [7:0][63:0] history_read_data;
   logic [7:0]       history_write_en;
   logic [7:0]       history_read_done;
+
+  // Each carrier's slice loads on a gated clock of its own. Lint reports such
+  // an array as driven from several clocks, so the warning is waived here.
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0][63:0] history_side;
+  /* verilator lint_on MULTIDRIVEN */
 
   always_comb begin
     history_read_en   = '0;
@@ -368,11 +398,21 @@ module duc_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 8; c++) begin
-      if (history_read_done[c]) begin
-        history_side[c] <= history_read_data[c];
-      end
+  logic [7:0] history_side_enable;
+  logic [7:0] history_side_clk;
+
+  assign history_side_enable = history_read_done;
+
+  for (genvar c = 0; c < 8; c++) begin : g_history_side
+    duc_clock_gate u_gate_history_side (
+      .clk       (clk),
+      .enable    (history_side_enable[c]),
+      .scan_en   (scan_en),
+      .gated_clk (history_side_clk[c])
+    );
+
+    always_ff @(posedge history_side_clk[c]) begin
+      history_side[c] <= history_read_data[c];
     end
   end
 
@@ -388,7 +428,11 @@ module duc_engine #(
   logic [3:0][5:0]  coef_read_addr_macro;
   logic [3:0][63:0] coef_read_data_macro;
   logic [3:0]       coef_read_done;
+
+  // Gated clock for each macro's slice, waived as for history_side
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][63:0] coef_side;
+  /* verilator lint_on MULTIDRIVEN */
 
   logic       bridge_pending;
   logic [1:0] bridge_macro;
@@ -479,11 +523,21 @@ module duc_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      if (coef_read_done[q]) begin
-        coef_side[q] <= coef_read_data_macro[q];
-      end
+  logic [3:0] coef_side_enable;
+  logic [3:0] coef_side_clk;
+
+  assign coef_side_enable = coef_read_done;
+
+  for (genvar q = 0; q < 4; q++) begin : g_coef_side
+    duc_clock_gate u_gate_coef_side (
+      .clk       (clk),
+      .enable    (coef_side_enable[q]),
+      .scan_en   (scan_en),
+      .gated_clk (coef_side_clk[q])
+    );
+
+    always_ff @(posedge coef_side_clk[q]) begin
+      coef_side[q] <= coef_read_data_macro[q];
     end
   end
 

@@ -131,10 +131,25 @@ module duc_engine_output #(
     end
   end
 
+  logic release_enable;
+  logic release_clk;
+
+  assign release_enable = release_any;
+
+  duc_clock_gate u_gate_release (
+    .clk       (clk),
+    .enable    (release_enable),
+    .scan_en   (scan_en),
+    .gated_clk (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    cf_carrier   <= release_carrier;
+    {cf_i, cf_q} <= release_issued ? release_value : 32'd0;
+  end
+
   always_ff @(posedge clk) begin
     if (release_any) begin
-      cf_carrier <= release_carrier;
-      {cf_i, cf_q} <= release_issued ? release_value : 32'd0;
       {cf_new_profile, cf_symbol_start, cf_restart} <= release_odd ? 3'b000 : slot_tags[release_carrier];
     end else begin
       {cf_new_profile, cf_symbol_start, cf_restart} <= 3'b000;
