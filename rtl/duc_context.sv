@@ -324,41 +324,78 @@ module duc_context (
 
   assign profile_word = bank_read_data[applied_bank];
 
+  // Each carrier's profile is written on its own gated clock, which Verilator
+  // reports as several drivers of one array. The waiver covers only these
+  // declarations.
+  /* verilator lint_off MULTIDRIVEN */
   logic [15:0] profile_gain       [8];
   logic        profile_ratio      [8];
   logic [2:0]  profile_coef_block [8];
   logic [1:0]  profile_ramp_mode  [8];
   logic        profile_context    [8];
   logic        profile_prime      [8];
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 8; c++) begin
+  for (genvar c = 0; c < 8; c++) begin : g_profile
+    logic profile_enable;
+    logic profile_clk;
+
+    assign profile_enable = !rst_n || (applied_valid && (applied_carrier == 3'(c)));
+
+    duc_clock_gate u_gate_profile (
+      .clk       (clk),
+      .enable    (profile_enable),
+      .scan_en   (scan_en),
+      .gated_clk (profile_clk)
+    );
+
+    always_ff @(posedge profile_clk) begin
+      if (!rst_n) begin
         profile_gain[c]       <= '0;
         profile_ratio[c]      <= 1'b0;
         profile_coef_block[c] <= '0;
         profile_ramp_mode[c]  <= '0;
         profile_context[c]    <= 1'b0;
         profile_prime[c]      <= 1'b0;
+      end else begin
+        profile_gain[c]       <= profile_word[47:32];
+        profile_ratio[c]      <= profile_word[48];
+        profile_coef_block[c] <= profile_word[51:49];
+        profile_ramp_mode[c]  <= profile_word[53:52];
+        profile_context[c]    <= profile_word[54];
+        profile_prime[c]      <= profile_word[55];
       end
-      nco_load_valid     <= 1'b0;
+    end
+  end
+
+  // NCO frequency of each applied profile
+  logic nco_load_enable;
+  logic nco_load_clk;
+
+  assign nco_load_enable = !rst_n || applied_valid;
+
+  duc_clock_gate u_gate_nco_load (
+    .clk       (clk),
+    .enable    (nco_load_enable),
+    .scan_en   (scan_en),
+    .gated_clk (nco_load_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nco_load_valid <= 1'b0;
+    end else begin
+      nco_load_valid <= applied_valid;
+    end
+  end
+
+  always_ff @(posedge nco_load_clk) begin
+    if (!rst_n) begin
       nco_load_carrier   <= '0;
       nco_load_frequency <= '0;
     end else begin
-      if (applied_valid) begin
-        profile_gain[applied_carrier]       <= profile_word[47:32];
-        profile_ratio[applied_carrier]      <= profile_word[48];
-        profile_coef_block[applied_carrier] <= profile_word[51:49];
-        profile_ramp_mode[applied_carrier]  <= profile_word[53:52];
-        profile_context[applied_carrier]    <= profile_word[54];
-        profile_prime[applied_carrier]      <= profile_word[55];
-      end
-
-      nco_load_valid <= applied_valid;
-      if (applied_valid) begin
-        nco_load_carrier   <= applied_carrier;
-        nco_load_frequency <= profile_word[31:0];
-      end
+      nco_load_carrier   <= applied_carrier;
+      nco_load_frequency <= profile_word[31:0];
     end
   end
 
