@@ -118,6 +118,7 @@ export MACRO_CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_SL
 # Each SRAM port has its own clock gate, which the tap drives. The first
 # choice of tap allows this much for the gate; later rounds measure it.
 export MACRO_GATE_DELAY     = 30
+export MACRO_GATE_CELL      = ICGx4_ASAP7_75t_SL
 export CLOCK_SKEW_BUDGET    = 70
 
 # Repair waits for the taps and for the port budgets, which count from the

@@ -12,6 +12,9 @@ if {[info exists ::env(TOOL_CTS_TCL)]} {
 # and tapped from the register tree once it is built (post_cts.tcl). Where
 # a port's own clock gate drives the pin, the gate's clock input is taken
 # off instead, and the pin's arrival is still the one that is tuned.
+# The wrapper's gate is the smallest ICG, which gave a macro pin its clock
+# some 100 ps late, so each macro gate is swapped for a strong one here.
+set gate_master [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -27,9 +30,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set tapped $iterm
     foreach other [$net getITerms] {
-      set master [[$other getInst] getMaster]
-      if {[$other isOutputSignal] && [string match ICG* [$master getName]]} {
-        set tapped [[$other getInst] findITerm CLK]
+      set gate [$other getInst]
+      if {[$other isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+        $gate swapMaster $gate_master
+        set tapped [$gate findITerm CLK]
         set net [$tapped getNet]
       }
     }
