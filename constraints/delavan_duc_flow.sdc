@@ -10,6 +10,11 @@
 # drives them from the lane tree's mean arrival with no minimum delay,
 # which needs some 340 ps more delay at FF into the input buffers than the
 # source-synchronous window of the functional mode.
+#
+# Repair sees ideal input edges, as the handed-off constraints do, so that
+# every input meets hold at FF whatever drives it at the top. Sign-off
+# times the same paths behind the driving cell, which only adds delay.
+set ::skip_input_drivers 1
 source [file join [file dirname [file normalize [info script]]] delavan_duc_func.sdc]
 
 # ----------------------------------------------------------------------------

@@ -7,8 +7,9 @@
 # the project's constraints (own_MODE_CORNER.slacks) and under the handed-off
 # constraints (handoff_MODE_CORNER.slacks), both written by port_slacks.tcl,
 # and fails where a port, a check or a slack differs, where a port is timed
-# on one side only, or where a file is missing, empty or has a line that
-# does not parse.
+# on one side only, where a handed-off slack is negative (an input edge is
+# ideal there, so input hold binds), or where a file is missing, empty or
+# has a line that does not parse.
 
 import argparse
 import re
@@ -53,12 +54,17 @@ def compare(folder, modes, corners, tolerance, report_path):
                 handoff = read_slacks(Path(folder) / f"handoff_{mode}_{corner}.slacks")
             except Unreadable as error:
                 problems.append(f"{label}: {error}")
-                rows.append((mode, corner, 0, 0, 0, None, None, "FAIL"))
+                rows.append((mode, corner, 0, 0, 0, 0, None, None, "FAIL"))
                 continue
             differing = 0
+            misses = 0
             largest = 0.0
             for key in sorted(set(own) | set(handoff)):
                 direction, port, check = key
+                if handoff.get(key) is not None and handoff[key] < 0:
+                    problems.append(f"{label}: {direction} {port} {check}: {handoff[key]:+.1f} ps under the "
+                                    f"handed-off constraints, a miss")
+                    misses += 1
                 if key not in own or key not in handoff:
                     side = "project's" if key not in own else "handed-off"
                     problems.append(f"{label}: {direction} {port} {check}: not in the {side} constraints' run")
@@ -80,8 +86,8 @@ def compare(folder, modes, corners, tolerance, report_path):
                     differing += 1
             timed = [value for value in own.values() if value is not None]
             worst = min(timed) if timed else None
-            verdict = "pass" if differing == 0 else "FAIL"
-            rows.append((mode, corner, len(own), len(timed), differing, largest, worst, verdict))
+            verdict = "pass" if differing == 0 and misses == 0 else "FAIL"
+            rows.append((mode, corner, len(own), len(timed), differing, misses, largest, worst, verdict))
 
     def shown(value):
         return "-" if value is None else f"{value:.1f}"
@@ -89,10 +95,10 @@ def compare(folder, modes, corners, tolerance, report_path):
     out = [f"Handed-off constraints against the project's own, tolerance {tolerance:.1f} ps",
            "worst setup and hold slack of every port but the clocks, on the final layout",
            "both sides without input drivers (ideal input edges), so the slacks are not the sign-off's", "",
-           f"{'mode':<6} {'corner':<6} {'checks':>6} {'timed':>6} {'differ':>6} {'largest':>8} "
+           f"{'mode':<6} {'corner':<6} {'checks':>6} {'timed':>6} {'differ':>6} {'misses':>6} {'largest':>8} "
            f"{'worst':>8}  result"]
-    for mode, corner, checks, timed, differing, largest, worst, verdict in rows:
-        out.append(f"{mode:<6} {corner:<6} {checks:>6} {timed:>6} {differing:>6} {shown(largest):>8} "
+    for mode, corner, checks, timed, differing, misses, largest, worst, verdict in rows:
+        out.append(f"{mode:<6} {corner:<6} {checks:>6} {timed:>6} {differing:>6} {misses:>6} {shown(largest):>8} "
                    f"{shown(worst):>8}  {verdict}")
     out.append("")
     out += problems

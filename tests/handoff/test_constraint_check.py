@@ -58,6 +58,19 @@ class ConstraintCheck(unittest.TestCase):
         self.assertEqual(result.returncode, 0, result.stdout)
         self.assertRegex(result.stdout, r"(?m)^constraint comparison: pass$")
 
+    def test_fails_on_a_hold_miss(self):
+        """A negative handed-off slack fails as a miss, even where both sides agree."""
+        own = (CHECK / "own_shift_SS.slacks").read_text()
+        pattern = re.compile(r"^(input " + re.escape(PORT) + r" hold) (\S+)$", re.M)
+        spoiled, count = pattern.subn(r"\1 -3.5", own)
+        self.assertEqual(count, 1, "the port's hold slack was not found once")
+        folder = pair("miss", spoiled)
+        (folder / "own_shift_SS.slacks").write_text(spoiled)
+        result = compare(folder)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn(f"shift SS: input {PORT} hold: -3.5 ps under the handed-off constraints, a miss", result.stdout)
+        self.assertNotIn("handed off against", result.stdout)
+
     def test_fails_on_a_changed_input_delay(self):
         """Handed-off constraints with one input budget 50 ps larger fail on that port's setup alone."""
         text = (HANDOFF / "delavan_duc_shift_SS.sdc").read_text()
