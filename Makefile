@@ -24,7 +24,7 @@ include tools/sweep.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-units floorplan place cts grt route gds handoff signoff release picture report-place \
-        check-floorplan make-names ci ci-flow ci-early ci-equiv sweep clean FORCE
+        check-floorplan make-names gating-test ci ci-flow ci-early ci-equiv sweep clean FORCE
 
 all: gds handoff
 
@@ -455,6 +455,16 @@ ci-equiv: $(RESULTS)/3_3_place_gp.odb
 # constraints judged early in every mode.
 SIGNOFF_CORES := 8
 
+# Co-simulations of the gated units against release 1.0, each with a run
+# that must fail on a one-line fault
+GATING_UNITS := mac engine nco context
+
+gating-test: $(addprefix gating-,$(GATING_UNITS))
+
+gating-%:
+	bash tests/gating/$*/run.sh
+	bash tests/gating/$*/fault.sh
+
 # Every variable and function is defined in one make file only, since make
 # keeps the last definition that it reads.
 make-names:
@@ -462,6 +472,7 @@ make-names:
 	python3 -m unittest discover -s tests/make_names -v
 
 ci: make-names
+	$(MAKE) --no-print-directory -j 4 gating-test
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 	python3 tests/model/test_model.py
