@@ -256,7 +256,7 @@ module duc_context (
     end
   end
 
-  duc_regfile_128x64 u_profile_bank0 (
+  duc_regfile_128x64 #(.WRITE_GATE(1'b0)) u_profile_bank0 (
     .read_clk   (clk),
     .read_en    (bank_read_en[0]),
     .read_addr  (bank_read_addr[0]),
@@ -269,7 +269,7 @@ module duc_context (
     .scan_en    (scan_en)
   );
 
-  duc_regfile_128x64 u_profile_bank1 (
+  duc_regfile_128x64 #(.WRITE_GATE(1'b0)) u_profile_bank1 (
     .read_clk   (clk),
     .read_en    (bank_read_en[1]),
     .read_addr  (bank_read_addr[1]),

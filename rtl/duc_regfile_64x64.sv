@@ -15,10 +15,11 @@ module duc_regfile_64x64 (
   input  logic        scan_en
 );
 
-  // Each port's clock runs only in the cycles that it reads or writes; the
-  // macro holds its read data between reads. Shift mode opens both gates.
+  // The read clock runs only in the cycles that read, and the macro holds
+  // its read data between reads. Shift mode opens the gate. The write port
+  // is on hclk or a lane clock, whose small trees a gate would skew more
+  // than it saves.
   logic read_gclk;
-  logic write_gclk;
 
   duc_clock_gate u_read_gate (
     .clk       (read_clk),
@@ -27,19 +28,12 @@ module duc_regfile_64x64 (
     .gated_clk (read_gclk)
   );
 
-  duc_clock_gate u_write_gate (
-    .clk       (write_clk),
-    .enable    (write_en),
-    .scan_en   (scan_en),
-    .gated_clk (write_gclk)
-  );
-
   fakeregfile_64x64 u_macro (
     .rclk      (read_gclk),
     .ren_in    (read_en),
     .raddr_in  (read_addr),
     .rdata_out (read_data),
-    .wclk      (write_gclk),
+    .wclk      (write_clk),
     .wen_in    (write_en),
     .waddr_in  (write_addr),
     .wdata_in  (write_data),
