@@ -48,10 +48,10 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Die of 3:2, wider than tall, with the pins in the margin. The height sets
 # the core to 56% utilization (placed cells, taps and macros, without fill):
-# 12,480, 150 and 5,033 um2 at MAC_COUNT 10 give 218.16 x 144.72 um. Derive
-# it again whenever the placed cell area moves.
+# 11,938, 146 and 5,033 um2 after placement in run 18 give 214.92 x 142.56
+# um (528 rows, 55.9%). Derive it again whenever the placed cell area moves.
 DIE_ASPECT_RATIO = 1.5
-DIE_HEIGHT       = 146.88
+DIE_HEIGHT       = 144.72
 CORE_MARGIN      = 1.08
 
 DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", $(DIE_HEIGHT) * $(DIE_ASPECT_RATIO) }')

@@ -113,3 +113,22 @@ mode = "func"
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "the slave takes SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] decides"
+
+# ----------------------------------------------------------------------------
+# Release 1.1 targets
+# ----------------------------------------------------------------------------
+
+# Sustained-workload power at TT, 9% below release 1.0's 159.2 mW
+[[goal]]
+figure = "power_mw"
+max    = 145
+
+# Placed standard cells, 5% below release 1.0's 89,474
+[[goal]]
+figure = "placed_cells"
+max    = 85000
+
+# 3:2 die of 217.08 x 144.72 um that 56% utilization gives for release 1.1
+[[goal]]
+figure = "die_area_um2"
+max    = 31416.2
