@@ -40,6 +40,17 @@ proc put_macro {inst x y orientation} {
   return [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] - $::core_y0}]
 }
 
+# A macro whose pins face west starts 6 sites past a multiple of 8 sites
+# (0.432 um, nine M4 and M5 tracks), where release 1.0's profile and history
+# macros stood. Run 19 put the profile column and the west history macros on
+# the track grid itself and left 1,476 router violations along their pin
+# edges.
+proc pin_phase {x} {
+  set sites [expr {int(floor($x / $::site_width))}]
+  set sites [expr {$sites - (($sites - 6) % 8)}]
+  return [expr {$sites * $::site_width}]
+}
+
 # Even gaps between a column of macros of one height, and half a gap at
 # either end
 proc column_places {count height span} {
@@ -72,7 +83,7 @@ foreach inst $buffers y [column_places [llength $buffers] $buffer_height $core_h
 # context manager and gain stage, with the AHB slave above them
 # ----------------------------------------------------------------------------
 
-set column_x [expr {0.16 * $core_width}]
+set column_x [pin_phase [expr {0.16 * $core_width}]]
 set ramp     [find_macros_by fakeram7_256x32 u_gain.u_ramp_table.u_macro]
 set profiles [find_macros_by fakeregfile_128x64 u_context.u_profile_bank*.u_macro]
 
@@ -87,7 +98,7 @@ set column_right [expr {$column_x + [lindex [macro_size [lindex $ramp 0]] 0]}]
 # Coefficients: a column east of the MAC array, pins facing it
 # ----------------------------------------------------------------------------
 
-set coefficient_x [expr {0.64 * $core_width}]
+set coefficient_x [pin_phase [expr {0.64 * $core_width}]]
 set coefficients  [find_macros_by fakeregfile_64x64 u_engine.u_coef*.u_macro]
 lassign [macro_size [lindex $coefficients 0]] coefficient_width coefficient_height
 foreach inst $coefficients y [column_places [llength $coefficients] $coefficient_height $core_height] {
@@ -103,8 +114,8 @@ foreach inst $coefficients y [column_places [llength $coefficients] $coefficient
 # channels, so every macro side is either abutted or beside rows.
 set histories [find_macros_by fakeregfile_128x64 u_engine.u_history*.u_macro]
 lassign [macro_size [lindex $histories 0]] history_width history_height
-set first_pair [expr {floor(($column_right + $channel) / $::site_width) * $::site_width}]
-set last_pair  [expr {floor(($coefficient_x - $channel - 2 * $history_width) / $::site_width) * $::site_width}]
+set first_pair [pin_phase [expr {$column_right + $channel + 8 * $::site_width}]]
+set last_pair  [pin_phase [expr {$coefficient_x - $channel - 2 * $history_width}]]
 
 # The second macro of a pair stands one site clear of the first. The macro is
 # 154.8 sites wide, so the nearest grid place leaves the two blockages 10 nm
