@@ -121,6 +121,11 @@ export MACRO_GATE_DELAY     = 30
 export MACRO_GATE_CELL      = ICGx4_ASAP7_75t_SL
 export CLOCK_SKEW_BUDGET    = 70
 
+# A tap more than this many ps before its goal after sizing gets a delay
+# buffer at its pin.
+export MACRO_CLOCK_EARLY      = 10
+export MACRO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+
 # Repair waits for the taps and for the port budgets, which count from the
 # tree's mean arrival. The flow drops SDC_FILE before this step, so the
 # constraints go by a name of their own.

@@ -249,6 +249,39 @@ foreach tap $taps {
 detailed_placement
 estimate_parasitics -placement
 
+# A tap whose nearest tree net is early stays early at every size. Run 20
+# clocked a profile bank 37 ps before its target that way, 94 ps of skew in
+# all. Such a tap gets a delay buffer at its pin, up to three in series.
+set delay_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_DELAY_CELL)]
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach tap $taps {
+    lassign $tap iterm clock buffer target arrival distance sink
+    set goal [expr {max([dict get $means $clock] - $lead, [dict get $latest $clock] - $::env(CLOCK_SKEW_BUDGET))}]
+    if {[get_property [sta_pin $sink] arrival_max_rise] > $goal - $::env(MACRO_CLOCK_EARLY)} {
+      continue
+    }
+    set net [$iterm getNet]
+    set name "clock_delay_[llength [$block getInsts]]"
+    set delay [odb::dbInst_create $block $delay_master $name]
+    $delay setLocation {*}[iterm_location $iterm]
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block "${name}_net"]
+    $delay_net setSigType CLOCK
+    $iterm disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delay_net
+    $iterm connect $delay_net
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Clock taps delayed in round $round: $added"
+}
+
 foreach tap $taps {
   lassign $tap iterm clock buffer target arrival distance sink
   set target [expr {[dict get $means $clock] - $lead}]
@@ -257,6 +290,7 @@ foreach tap $taps {
     [get_property [sta_pin $sink] arrival_max_rise]]
 }
 set_dont_touch [get_cells clock_tap_*]
+set_dont_touch [get_cells -quiet clock_delay_*]
 
 # ----------------------------------------------------------------------------
 # Repair
