@@ -92,3 +92,47 @@ R5      medium    With 192-word multiframes the fill level can    At the release
 R6      medium    Halfband history at a context change was        Only the channel filter has contexts. The        reference model, top bench ``test=reprime``
                   undefined.                                      halfband lines run on unchanged (section 7).
 ======  ========  ==============================================  ===============================================  ==============================================
+
+4 Clock-gating review
+=====================
+
+The clock-gating plan of release 1.1 (specification, sections 14.1 to
+14.3) was reviewed against the requirements and the specification alone,
+by a reviewer who had not written it, working these cases: a macro access
+in the first cycle after its gate opens, a slot boundary with a commit, a
+lane rejoin, a reset of each domain alone and of all together, scan shift
+through gated registers and macros, the gates in the tree, and the power
+figures. The access in the first cycle, the commit, the lane rejoin, the
+resets and scan shift showed no fault: each gate latches its enable while
+the clock is low, a group with a synchronous reset is clocked while in
+reset, and every gate is open in shift. The table gives each finding.
+
+======  ========  ==============================================  ===============================================  ==============================================
+Case    Severity  Failing case                                    Fix, or reason for none                          Covered by
+======  ========  ==============================================  ===============================================  ==============================================
+G1      high      Registers behind a gate arrive a gate and a     The tree builder balances the registers behind   the project's clock check over every sink at
+                  branch after the ungated ones, and the SRAM     each gate with the ungated ones, the gate's      each mode and corner (runs 18 and 19, and the
+                  pins lead them, so skew exceeds 80 ps.          clock input arriving earlier (section 14.3).     release 1.1 sign-off)
+G2      medium    The duties of the savings table are averages    The table states that its duties are those of    the power check of the release 1.1 sign-off
+                  over a run that is idle much of the time, so    the power check's workload, and gives the        on the same workload
+                  sustained operation saves less.                 sustained estimate of about 61 mW.
+G3      medium    An analysis that reused release 1.0's           Not a change: the power check runs the           the power check of the release 1.1 sign-off
+                  activity would show no saving.                  workload on the final netlist, gates and macro   (macro power against 87.9 mW)
+                                                                  clock pins included.
+G4      medium    A group gated by its load condition alone       A gate's enable is the OR of every condition     co-simulations of each gated unit against
+                  misses a clear, and bits without reset would    under which any bit of its group changes, and    release 1.0 (``make gating-test``), top bench
+                  load during reset.                              groups are split where the conditions differ.
+G5      medium    Removing some 4,700 multiplexers takes the      The planned size and the outline follow the      the own size and floorplan checks of the
+                  size below the planned range and the            gated design's measurement (sections 13 and      release 1.1 sign-off
+                  utilization below 56%.                          17.1).
+G6      low       The gated groups were not listed.               Section 14.2 lists them.                         synthesis gate count in run 19's record
+G7      low       A lane buffer's write port is written in every  Those ports and the ``hclk`` write ports stay    run 18 (gated) against run 19 (ungated), clock
+                  lane cycle, so its gate saves nothing in        ungated, since run 18 showed their gates         check
+                  sustained operation.                            skewing the small trees (section 14.1).
+G8      low       A macro gate's enable is due a gate's delay     Not a change of the design: the gates' enable    sign-off timing of both modes at SS and FF,
+                  earlier than the macro's enable pin was.        paths are timed as clock-gating checks at        worst paths in the run records
+                                                                  every corner.
+G9      low       Nothing times ``scan_en`` to the gates' test    Each mode holds ``scan_en`` constant. The        integration notes, section 7; not simulated
+                  enables, and a late change can cut a pulse.     tester changes it a shift period before and
+                                                                  after capture (section 14.1).
+======  ========  ==============================================  ===============================================  ==============================================

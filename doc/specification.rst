@@ -676,8 +676,11 @@ from the core.
 The outline is a 3:2 rectangle, wider than tall, at 56% utilization.
 Utilization counts standard cells, taps and macros over the core area,
 without fill. A first estimate of 8,500 um2 of cells (hold buffers included)
-and 5,033 um2 of macros gives a core of about 190 by 127 um. Section 17
-records the measured figure.
+and 5,033 um2 of macros gives a core of about 190 by 127 um. Release 1.0,
+with 12,570 um2 of cells after placement, had a die of 220.32 by 146.88 um.
+The gated design of release 1.1 places 11,938 um2 of cells and 146 um2 of
+taps (run 18), so its die is 217.08 by 144.72 um, with a core of 214.92 by
+142.56 um (528 rows) at 55.9%. Section 17 records the measured figures.
 
 Macros stand upright (R0 or MY), flush with a core edge or with at least 14
 um of rows beside them, and face their pins to the logic that uses them.
@@ -734,6 +737,128 @@ M4 supply bars and a pair of M7 straps, since 2 mW in the small area of a
 macro otherwise drops most in the few vias under it. Static drop must stay
 within 3% on each rail, with 2 mW for each SRAM. At most 32% of instances
 are SLVT.
+
+14.1 Clock gating
+-----------------
+
+Release 1.0 clocked every SRAM port and every register in every cycle. Its
+sign-off power table (run 13, 159.2 mW at TT) gives 87.9 mW to the SRAM
+macros' own Liberty power and 18.1 mW to the registers, while the locked
+workload accesses most macro ports in few cycles. Each macro clock pin takes
+1.345 pJ on each edge, so a port costs 2.97 mW on ``core_clk``, 0.67 mW on
+``hclk`` and 0.25 mW on a lane clock, whether it is accessed or not. Release
+1.1 therefore gates each macro port by its access enable, and each large
+group of registers that loads under one condition by that condition.
+Function, cycle timing and every register value stay as in release 1.0.
+
+The table gives each macro port's access duty and the power that a gate on
+the port saves. The duty is the share of cycles with the port's enable high
+over the whole workload of the power check (from the activity of run 13),
+which includes the set-up before the release, so it is the duty that the
+power figure sees. In sustained operation after the release the duties are
+higher (a history macro is read in 20 of 36 cycles), and the saving there is
+about 61 mW.
+
+============  =====  ======  ===========  ==========  ===============  =====
+Macros        Count  Port    Clock        Duty        Saving (mW)      Gated
+============  =====  ======  ===========  ==========  ===============  =====
+Histories     8      read    core         22.1%       18.5             yes
+Histories     8      write   core         2.2%        23.2             yes
+Coefficients  4      read    core         17.5-27.6%  9.3              yes
+Coefficients  4      write   ``hclk``     2.4%        2.6              no
+Profiles      2      read    core         0-0.2%      5.9              yes
+Profiles      2      write   ``hclk``     4.8%        1.3              no
+Buffers       4      read    core         3.3%        11.5             yes
+Buffers       4      write   lane N       51%         0.5              no
+Ramp          1      access  core         9.9%        2.7              yes
+Total         \-     \-      \-           \-          75.5             71.1
+============  =====  ======  ===========  ==========  ===============  =====
+
+Every port on ``core_clk`` is gated, 27 gates in all. The gate sits in the
+SRAM wrapper, its enable is the port's read, write or chip enable, and the
+macro still sees that enable. A macro holds its read data between reads, so
+a read port that is not clocked leaves its output as it was. The write
+ports on ``hclk`` and the lane clocks stay ungated. In run 18, which gated
+them too, their gates put the macro pins 55 to 120 ps after the registers
+of their small trees, against the skew limit of 80 ps, for 4.4 mW. A
+buffer's write port is written in every lane cycle once its lane runs, so
+its gate would save power only while the lane is idle.
+
+Synthesis of release 1.0 built 5,868 registers with a load enable, each with
+a recirculating multiplexer in front of its D input, most of them in the
+MACs (3,020), the engine's entry and output registers (1,242), the NCO
+mixer (768) and the context manager (244). A group of registers is driven
+from a gated clock when it holds at least 16 bits. A gate costs one ICG cell
+and a branch of the tree, and saves one multiplexer a bit, so smaller groups
+keep their multiplexers, and the floor keeps the number of gated branches
+that the tree must balance low. A gate's enable is the OR of every condition
+under which any bit of its group changes, the synchronous reset included,
+and a group whose bits change under different conditions is split. The
+gated groups are listed in section 14.2.
+
+Each gate is a ``duc_clock_gate`` instance, an ICG cell whose test enable is
+``scan_en``. In scan shift every gate is open, so every register and macro
+port is clocked in every shift cycle as in release 1.0. In capture and in
+functional operation each gate follows its enable. Each mode holds
+``scan_en`` constant, so no mode times it to the gates' test enables, and
+the tester must change it at least one shift period before a capture edge
+and after it.
+
+A gate's enable is latched while the clock is low and must settle before
+the gate's clock rises. A gate's clock input arrives ahead of its group's
+registers by the gate's delay and its branch, so an enable comes straight
+from a register or through a few gates. A group whose enable comes from an
+SRAM read, a multiplier or an adder keeps its multiplexers.
+
+14.2 Gated groups
+-----------------
+
+The table lists the register groups behind gates in release 1.1. Each MAC
+has its six gates, each carrier and antenna its own. None of the enables
+comes from an SRAM read, a multiplier or an adder.
+
+==============  ==================================  =====  =====  ======================================
+Unit            Group                               Gates  Bits   Enable
+==============  ==================================  =====  =====  ======================================
+MAC (each)      pending job tags                    1      22     ``issue``
+MAC (each)      ``history_data``                    1      64     ``history_load_d2``
+MAC (each)      ``coef_data``                       1      64     ``coef_load_d2``
+MAC (each)      ``history_high``                    1      32     ``tap_active`` and even tap
+MAC (each)      ``sum_i``, ``sum_q``                1      74     ``product_valid``
+MAC (each)      ``result``                          1      32     ``sum_last``
+Engine          entry tags                          1      23     ``gain_valid``
+Engine          history write data                  1      35     ``gain_valid`` and ``gain_new``
+Engine          history read side, per carrier      8      512    ``history_read_done[c]``
+Engine          coefficient read side, per macro    4      256    ``coef_read_done[q]``
+Engine output   release carrier and sample          1      35     any release due
+NCO mixer       pending frequency, per carrier      8      256    carrier's load, or reset
+NCO mixer       frequency, per carrier              8      256    carrier's new-profile sample, or reset
+NCO mixer       phase pair, per antenna             4      256    antenna's sample, or reset
+Context         applied profile, per carrier        8      192    carrier's profile applied, or reset
+Context         NCO load                            1      35     profile applied, or reset
+SRAM wrappers   one gate per core-clock port        27     \-     port's enable
+Halfbands       delay lines (release 1.0)           36     \-     line's shift
+==============  ==================================  =====  =====  ======================================
+
+The MACs take 60 gates and 2,880 bits, and the register groups together 104
+gates and 4,736 bits. A MAC's ``result`` register saves clock power only,
+since its multiplexer also drives the MAC's result output.
+
+14.3 Gates in the tree
+----------------------
+
+The macro gates are placed by the placer beside their macro, and each is
+swapped for an ICGx4 cell before the tree is built, since the wrapper's
+ICGx1 brought a macro pin its clock some 100 ps late. Before the tree is
+built, each macro gate's clock input is taken off the clock, and after it
+a tap from the register tree drives it, chosen and sized so that the macro's
+clock pin keeps its lead of about 40 ps before the registers' mean at SS.
+The register gates are sinks of the register tree, and the tree builder
+balances the registers behind each gate with the ungated ones, so that a
+gate's clock input arrives earlier by the gate and its branch. Skew and
+insertion delay are measured over every sink behind every gate, with the
+limits of section 14.
+
 
 15 Test
 =======
@@ -819,12 +944,30 @@ The large departures have these causes.
 - Repair after the tree adds 5,179 buffers on long setup paths, and hold
   repair 5,991 cells, a third more than estimated (review finding B2).
 
-The planned size is 89,474 placed cells, with a tolerance of 3%. A placed
-count outside 86,790 to 92,158 cells fails the size check, so that a
-change of one MAC (3.8%) or a large change of the repair counts is caught.
-Placed cells are the standard cells of the final layout without taps, fill
-and decap cells. Area recovery, such as removing the output inverters,
-is outside this plan.
+Release 1.0 was planned at those 89,474 placed cells. Release 1.1 drives
+4,736 register bits and 27 SRAM ports from clock gates (section 14), which
+removes the multiplexers in front of the gated registers. Its layout (run
+21) has 82,477 placed cells, 7.8% fewer than release 1.0's. The table gives
+the cell types whose count changed most, from the final layouts of runs 13
+and 21.
+
+=================================  ========  ========
+Cells                              Run 13    Run 21
+=================================  ========  ========
+AO32 (recirculating multiplexers)  7,046     3,469
+Inverters                          20,916    17,492
+AO21 and AO221                     3,678     2,340
+ICG                                36        167
+Buffers other than hold buffers    2,350     2,985
+All placed cells                   89,474    82,477
+=================================  ========  ========
+
+The planned size is 82,477 placed cells, with a tolerance of 3%. A placed
+count outside 80,003 to 84,951 cells fails the size check, so that a
+change of one MAC (3.8%) or a large change of the repair or gating counts
+is caught. Placed cells are the standard cells of the final layout without
+taps, fill and decap cells. Removing the output inverters is outside this
+plan.
 
 17.2 Timing budget of the macro paths
 -------------------------------------
