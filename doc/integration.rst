@@ -178,13 +178,21 @@ top's grid and bumps between the supply and the block's M9 pins.
 The block has 22 scan chains, which never mix clock domains: 16 on
 ``core_clk`` (``scan_in[15:0]``), two on ``hclk`` (``scan_in[17:16]``) and
 one on each lane clock (``scan_in[21:18]``). The core chains hold 1,007 to
-1,011 flops each, the hclk chains 61 each and the lane chains 26 each, and
-a full load takes 1,267 shift cycles. The chains invert, since the scan
-flops give only QN, and each ends on a register with a synchronous reset,
-so every ``scan_out`` is known after reset. ``scan_en`` drives every scan
-flop and the test enable of every clock gate, and is timed as a
-``core_clk`` input. Shift runs at 100 MHz on every clock. The reset
-synchronizers are not scanned.
+1,011 flops each, the hclk chains 61 each and the lane chains 26 each, so
+a full load takes 1,011 shift cycles, those of the longest chain. The
+block's own scan test shifts 1,267 cycles, since it adds 256 check bits to
+each load. The chains invert, since the scan flops give only QN, and each
+ends on a register with a synchronous reset, so every ``scan_out`` is known
+after reset. Shift runs at 100 MHz on every clock. The reset synchronizers
+and the clock gates are not scanned.
+
+``scan_en`` drives every scan flop and the test enable of every clock gate.
+While it is high every gate is open, so every register and every SRAM port
+is clocked in every shift cycle. Each mode holds ``scan_en`` constant, so
+no timing run covers its change at the gates, where a change close to a
+clock edge could cut a pulse of a whole group. The tester must therefore
+change ``scan_en`` at least one shift period before a capture edge and
+after it.
 
 8 Margins
 =========
@@ -213,12 +221,10 @@ Scan out          setup  124.9     269.8     3,738.6   4,265.7
 Scan out          hold   111.2     26.0      111.2     26.0
 ================  =====  ========  ========  ========  ========
 
-Note that a flat timing run of the top reads hold inside a block a few ps
-worse than the block alone, because the top's parasitics and clock arrival
-replace the block's ideal boundary. The block's inside hold margin of
-5.7 ps is small against that, so the top should time the block flat, with
-its SPEF, at least once before tape-out, and not rely on the timing model
-for hold inside the block.
+The block's inside hold margin is small, and no run of this block has
+timed it flat inside a top. The top should time the block flat, with its
+SPEF, at least once before tape-out, and not rely on the timing model for
+hold inside the block.
 
 9 Estimates and open items
 ==========================
