@@ -470,6 +470,7 @@ gating-%:
 make-names:
 	python3 scripts/make_names.py Makefile
 	python3 -m unittest discover -s tests/make_names -v
+	python3 -m unittest discover -s tests/power -v
 
 ci: make-names
 	$(MAKE) --no-print-directory -j 4 gating-test
