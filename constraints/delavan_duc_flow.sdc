@@ -27,3 +27,31 @@ foreach lane {0 1 2 3} {
   set_input_delay {*}$lane_outside -max 3800 $lane_inputs
   set_input_delay {*}$lane_outside -min    0 $lane_inputs
 }
+
+# ----------------------------------------------------------------------------
+# Input hold margin
+# ----------------------------------------------------------------------------
+
+# Repair gives the frame strobe, AHB and scan inputs 10 ps more hold than
+# the handed-off constraints ask. In run 21 the flow read their hold at FF
+# about 5 ps better than the hand-off's constraint check, which found five
+# of them up to 1.9 ps short with ideal input edges.
+set input_hold_margin 10
+
+set_input_delay {*}[at_mean_arrival core_clk] -min -$input_hold_margin [get_ports {frame_strobe scan_en}]
+set_input_delay {*}[at_mean_arrival hclk] -min -$input_hold_margin \
+  [get_ports {hsel haddr htrans hwrite hsize hwdata hready hresetn}]
+
+foreach {first last clock} {
+   0 15 core_clk
+  16 17 hclk
+  18 18 lane_clk0
+  19 19 lane_clk1
+  20 20 lane_clk2
+  21 21 lane_clk3
+} {
+  set outside [at_mean_arrival $clock]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set_input_delay {*}$outside -min -$input_hold_margin [get_ports "scan_in\[$chain\]"]
+  }
+}
