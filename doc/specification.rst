@@ -947,23 +947,23 @@ The large departures have these causes.
 Release 1.0 was planned at those 89,474 placed cells. Release 1.1 drives
 4,736 register bits and 27 SRAM ports from clock gates (section 14), which
 removes the multiplexers in front of the gated registers. Its layout (run
-21) has 82,477 placed cells, 7.8% fewer than release 1.0's. The table gives
+22) has 82,610 placed cells, 7.7% fewer than release 1.0's. The table gives
 the cell types whose count changed most, from the final layouts of runs 13
-and 21.
+and 22.
 
 =================================  ========  ========
-Cells                              Run 13    Run 21
+Cells                              Run 13    Run 22
 =================================  ========  ========
-AO32 (recirculating multiplexers)  7,046     3,469
-Inverters                          20,916    17,492
-AO21 and AO221                     3,678     2,340
+AO32 (recirculating multiplexers)  7,046     3,472
+Inverters                          20,916    17,522
+AO21 and AO221                     3,678     2,336
 ICG                                36        167
-Buffers other than hold buffers    2,350     2,985
-All placed cells                   89,474    82,477
+Buffers other than hold buffers    2,350     3,017
+All placed cells                   89,474    82,610
 =================================  ========  ========
 
-The planned size is 82,477 placed cells, with a tolerance of 3%. A placed
-count outside 80,003 to 84,951 cells fails the size check, so that a
+The planned size is 82,610 placed cells, with a tolerance of 3%. A placed
+count outside 80,132 to 85,088 cells fails the size check, so that a
 change of one MAC (3.8%) or a large change of the repair or gating counts
 is caught. Placed cells are the standard cells of the final layout without
 taps, fill and decap cells. Removing the output inverters is outside this
