@@ -86,3 +86,11 @@ final DEF byte for byte, wrote the six constraint files, and passed the
 model, constraint and Gray-bus checks and the latency sweep (416 releases,
 zero difference). Its constraint and model check reports and constraint
 files are byte-identical to those of the second pass above.
+
+This run did not run ``make signoff``, and on commit 70f7bf9, which this
+run introduced, and on every later commit up to e9f6992, ``make signoff``
+fails whole: the Makefile's new ``pair_mode`` and ``pair_corner`` replaced
+the own checks' functions of the same names, so the clock and Gray-bus
+checks could not run, although the sign-off command passed. Release 1.0
+(6297aa5) is not affected. Commit 1092649 fixes it, and run 16 passed
+``make signoff`` whole on a clean checkout of that commit.

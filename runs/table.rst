@@ -31,6 +31,7 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 13   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      make release passes: release 1.0
 14   10          hand-off   n/a        n/a      n/a      n/a         n/a  89,474      TT and scan-port model check, 0.8 ps
 15   10          hand-off   n/a        n/a      n/a      n/a         n/a  89,474      constraints at each corner, 0 ps
+16   10          sign-off   +12.4      0        +5.7     n/a         0    89,474      make signoff passes again, 5,221 s
 17   10          final      +15.2      0        +8.1     0           0    90,081      SRAM gates: ICGx1 late, skew 162 ps
 18   10          final      +16.3      0        +6.9     0           0    83,719      every gate, release 1.0 outline
 19   10          route      n/a        n/a      n/a      0           n/a  see r19     new outline, 1,476 router faults
