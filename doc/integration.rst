@@ -146,21 +146,23 @@ Resets in         none              720 to the first synchronizer stage    as ``
 The block's own sign-off takes every input as driven by a BUFx4 and every
 output as loaded with 4 fF (10 fF on the AHB ports). The timing models and
 the handed-off constraints carry no driving cell, so the top's own drivers
-set the input slew. That slew matters for hold: with an ideal input edge,
-``scan_in[17]`` and ``hwdata[6]`` miss hold by 5.8 and 1.1 ps at FF, where
-the block's BUFx4 driver leaves +10.1 and +11.7 ps on the scan and AHB
-inputs (run 15). The models give each input's hold requirement against its
-slew, so the top's timing with its real drivers decides. The models' delay
-arcs carry no on-chip variation,
-while their setup and hold checks do: the top must apply the block's derate
-of 0.95 early and 1.05 late to the model's cell, or its clock-to-output
-comes out about 5% short. With that derate, each model agrees with the
-block's own timing within 0.7 ps on the lane, AHB and antenna arcs at SS
-and FF (the model check of ``make handoff`` in run 11), and all three
-models within 0.8 ps on these arcs and on the scan ports of a core, an
-hclk and a lane chain (run 14). The clocks of ``shift`` are all 100 MHz
-with ``scan_en`` held at 1. Crossings between the block's clocks are bounded inside the block at 720 ps and need
-nothing from the top.
+set the input slew. Since release 1.1 every input meets hold at FF in both
+modes with an ideal input edge, under the handed-off constraints (worst
+port slack +5.3 ps, the constraint check of ``make handoff``, run 22), so a
+real driver only adds margin. Release 1.0 did not: there ``scan_in[17]``
+and ``hwdata[6]`` missed hold by 5.8 and 1.1 ps with an ideal edge (run
+15), and its input hold rested on the top's drivers.
+
+The models' delay arcs carry no on-chip variation, while their setup and
+hold checks do: the top must apply the block's derate of 0.95 early and
+1.05 late to the model's cell, or its clock-to-output comes out about 5%
+short. With that derate, each model agrees with the block's own timing
+within 0.7 ps on the lane, AHB and antenna arcs at SS and FF (the model
+check of ``make handoff`` in run 11), and all three models within 0.8 ps on
+these arcs and on the scan ports of a core, an hclk and a lane chain (run
+14). The clocks of ``shift`` are all 100 MHz with ``scan_en`` held at 1.
+Crossings between the block's clocks are bounded inside the block at 720 ps
+and need nothing from the top.
 
 6 Supply
 ========
