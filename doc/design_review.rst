@@ -111,7 +111,7 @@ reset, and every gate is open in shift. The table gives each finding.
 Case    Severity  Failing case                                    Fix, or reason for none                          Covered by
 ======  ========  ==============================================  ===============================================  ==============================================
 G1      high      Registers behind a gate arrive a gate and a     The tree builder balances the registers behind   the project's clock check over every sink at
-                  branch after the ungated ones, and the SRAM     each gate with the ungated ones, the gate's      each mode and corner (runs 18 and 19, and the
+                  branch after the ungated ones, and the SRAM     each gate with the ungated ones, the gate's      each mode and corner (runs 18, 20 and 21, and the
                   pins lead them, so skew exceeds 80 ps.          clock input arriving earlier (section 14.3).     release 1.1 sign-off)
 G2      medium    The duties of the savings table are averages    The table states that its duties are those of    the power check of the release 1.1 sign-off
                   over a run that is idle much of the time, so    the power check's workload, and gives the        on the same workload

@@ -852,7 +852,10 @@ swapped for an ICGx4 cell before the tree is built, since the wrapper's
 ICGx1 brought a macro pin its clock some 100 ps late. Before the tree is
 built, each macro gate's clock input is taken off the clock, and after it
 a tap from the register tree drives it, chosen and sized so that the macro's
-clock pin keeps its lead of about 40 ps before the registers' mean at SS.
+clock pin keeps its lead of about 40 ps before the registers' mean at SS. A
+tap that stays more than 10 ps early at every size, because the nearest
+tree net is early, gets up to three delay buffers at its pin (run 20 had
+one 37 ps early).
 The register gates are sinks of the register tree, and the tree builder
 balances the registers behind each gate with the ungated ones, so that a
 gate's clock input arrives earlier by the gate and its branch. Skew and
