@@ -326,14 +326,16 @@ module duc_context (
 
   // Each carrier's profile is written on its own gated clock, which Verilator
   // reports as several drivers of one array. The waiver covers only these
-  // declarations.
+  // declarations. The arrays are packed, because an unpacked array read at a
+  // variable index and written on eight clocks reads as a memory that the
+  // RTL check cannot map.
   /* verilator lint_off MULTIDRIVEN */
-  logic [15:0] profile_gain       [8];
-  logic        profile_ratio      [8];
-  logic [2:0]  profile_coef_block [8];
-  logic [1:0]  profile_ramp_mode  [8];
-  logic        profile_context    [8];
-  logic        profile_prime      [8];
+  logic [7:0][15:0] profile_gain;
+  logic [7:0]       profile_ratio;
+  logic [7:0][2:0]  profile_coef_block;
+  logic [7:0][1:0]  profile_ramp_mode;
+  logic [7:0]       profile_context;
+  logic [7:0]       profile_prime;
   /* verilator lint_on MULTIDRIVEN */
 
   for (genvar c = 0; c < 8; c++) begin : g_profile
