@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_eco.tcl  -  hold repair on the routed layout
+# route_eco.tcl  -  slew and hold repair on the routed layout
 # ----------------------------------------------------------------------------
 
 # Detailed routing moves hold by some tens of ps against the global
@@ -31,10 +31,6 @@ extract_routes 5_2_route_eco_before
 report_hold "routed"
 
 set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {worst_slack -min -scene $corner}]]
-if {$worst_hold >= 0} {
-  puts "Route ECO: hold met, nothing to do"
-  return
-}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -45,9 +41,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin 3 -hold_missed_only -verbose
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+# Routed wires also slow some slews past the limit: release run 23 found a
+# net of twelve loads at 340 ps against 320 at SS. Slew and load are
+# repaired on the extracted routes first.
+repair_design -verbose
+
+if {$worst_hold < 0} {
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  repair_timing -hold -hold_margin 3 -hold_missed_only -verbose
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+}
 
 # Cells that were placed stay where they are unless the repair resized
 # them, so that their routes stand.
@@ -83,6 +86,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Route ECO: [dict size $changed] nets to route again"
+if {[dict size $changed] == 0} {
+  puts "Route ECO: slew, load and hold met, nothing to do"
+  return
+}
 
 global_route -start_incremental
 dict for {name net} $changed {
