@@ -143,9 +143,21 @@ proc chain_order {flops} {
 # (reset over enable); the names stay with the scan flops.
 set ::scan_out_buffer BUFx2_ASAP7_75t_R
 
+# A flop behind a clock gate does not count: its synchronous clear may be a
+# data condition, such as a MAC's zeroed history half, and its gate need not
+# open in reset. Release run 23 ended chain 0 on such a flop, and scan_out[0]
+# stayed unknown after reset.
 proc reset_flop {flop} {
   set name [$flop getName]
-  return [expr {[regexp {\$_SDFFE?_} $name] && ![string match *sync_stage1* $name]}]
+  if {![regexp {\$_SDFFE?_} $name] || [string match *sync_stage1* $name]} {
+    return 0
+  }
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc port_net {name} {
