@@ -38,4 +38,5 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 20   10          final      +15.7      0        +6.8     0           0    82,551      macros on track phase, skew 94 ps
 21   10          final      +18.9      0        +3.7     0           0    82,477      early SRAM taps delayed, skew 64 ps
 22   10          final      +13.0      0        +8.1     0           0    82,610      input hold margin, hand-off passes
+23   10          sign-off   +19.3      0        +6.9     n/a         0    82,610      make release fails: rtl, slew, record, X
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
