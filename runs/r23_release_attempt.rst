@@ -79,6 +79,5 @@ SLVT share                               13.58%        13.33%
 
 The macros' Liberty power fell by 71.2 mW, against the 71.1 mW that the
 specification's table (section 14.1) predicts from release 1.0's access
-duties. The shift mode's setup slack fell, since the gated clocks reach
-their registers through the gates in shift too, but keeps most of its
-margin.
+duties. The shift mode's setup slack fell to +74.8 ps; its worst path was not
+examined.
