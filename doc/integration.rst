@@ -13,14 +13,16 @@ The Delavan-DUC is delivered as a hard block, ``delavan_duc``, with its GDS,
 abstract LEF, routed netlist, parasitics, a timing model for each of the SS,
 FF and TT corners, and the constraints of the ``func`` and ``shift`` modes.
 ``make handoff`` builds every view from the final database into
-``build/flow/handoff``, beside the Gray-bus and latency-sweep reports. The
-figures below come from the clean-checkout run 11 (commit 79ca53b), whose
-layout is identical to run 08's. The release run 13 (release 1.0, commit
-6297aa5) rebuilt the same layout and views byte for byte, the GDS but for
-its dates, and repeated every figure given here.
+``build/flow/handoff``, beside the Gray-bus and latency-sweep reports.
+Release 1.0 (commit 6297aa5, runs 11 and 13) is the signed-off block. Main
+holds the clock-gated design of release 1.1, which is not yet released,
+and the figures below are main's, from the clean-checkout ``make
+signoff`` of run 25 (commit f869b24), unless a release 1.0 figure is
+named.
 
-The die is 220.32 by 146.88 um (32,361 um2), with the core 1.08 um inside
-it. Signals route on M1 to M7. M8 carries only the supply mesh, and the M9
+The die is 217.08 by 144.72 um (31,416 um2) in main and was 220.32 by
+146.88 um (32,361 um2) in release 1.0, with the core 1.08 um inside it.
+Signals route on M1 to M7. M8 carries only the supply mesh, and the M9
 straps are the block's supply pins. The abstract LEF closes M1 to M7 over
 the whole die, with an opening around each signal pin on its own layer,
 and keeps the M8 and M9 straps as drawn, so the top routes over the block
@@ -67,22 +69,26 @@ Each clock reaches its registers and SRAM clock pins through a tree inside
 the block. The table gives the earliest and latest sink arrival from the
 clock pin, in ps, for every clock at each corner in ``func`` mode. The
 ``shift`` mode has the same trees. The figures come from the project's
-clock check in run 11.
+clock check in run 25. The SRAM ports on ``core_clk`` are clocked through
+their own clock gates, and their taps keep the macro pins about 30 ps
+ahead of the registers' mean.
 
 =============  ===============  ===============  ===============
 Clock          SS               TT               FF
 =============  ===============  ===============  ===============
-``core_clk``   184.4 to 260.2   143.0 to 199.6   117.5 to 168.3
-``hclk``       101.8 to 154.3   72.7 to 117.9    58.7 to 99.6
-``lane_clk0``  61.1 to 71.6     41.9 to 49.5     32.3 to 38.4
-``lane_clk1``  51.8 to 57.3     36.4 to 40.6     28.6 to 32.1
-``lane_clk2``  58.0 to 68.1     41.1 to 49.3     32.5 to 39.7
-``lane_clk3``  61.1 to 70.6     43.7 to 51.3     34.9 to 41.4
+``core_clk``   188.5 to 258.3   142.2 to 194.8   116.2 to 161.9
+``hclk``       94.9 to 159.4    67.5 to 123.7    53.4 to 105.1
+``lane_clk0``  59.3 to 69.6     40.7 to 48.2     31.4 to 37.2
+``lane_clk1``  50.2 to 55.4     35.4 to 39.3     27.8 to 30.8
+``lane_clk2``  57.0 to 66.7     40.3 to 48.2     31.9 to 38.7
+``lane_clk3``  55.0 to 63.2     38.9 to 45.8     30.6 to 36.9
 =============  ===============  ===============  ===============
 
 The port budgets of the block count from the mean arrival of each clock's
-tree, not from the clock pin. That mean is 223.8 ps for ``core_clk`` and
-107.5 ps for ``hclk`` at SS (171.9 and 78.1 at TT, 144.7 and 63.6 at FF).
+tree, not from the clock pin. In release 1.0 that mean was 223.8 ps for
+``core_clk`` and 107.5 ps for ``hclk`` at SS (171.9 and 78.1 at TT, 144.7
+and 63.6 at FF). For main, each handed-off constraint file names the
+register nearest the mean as its reference pin.
 The top must balance the block's ``core_clk`` pin against the clock of the
 link layer and of the strobe source so that the block's mean arrival lines
 up with those registers, because the antenna output has only 360 ps of its
@@ -148,7 +154,8 @@ output as loaded with 4 fF (10 fF on the AHB ports). The timing models and
 the handed-off constraints carry no driving cell, so the top's own drivers
 set the input slew. Since release 1.1 every input meets hold at FF in both
 modes with an ideal input edge, under the handed-off constraints (worst
-port slack +5.3 ps, the constraint check of ``make handoff``, run 22), so a
+port slack +5.3 ps in run 22 and +9.9 ps in run 25, the constraint check
+of ``make handoff``), so a
 real driver only adds margin. Release 1.0 did not: there ``scan_in[17]``
 and ``hwdata[6]`` missed hold by 5.8 and 1.1 ps with an ideal edge (run
 15), and its input hold rested on the top's drivers.
@@ -199,28 +206,28 @@ after it.
 8 Margins
 =========
 
-The worst setup slack inside the block is +12.4 ps at SS in ``func`` mode,
-and the worst hold slack +5.7 ps at FF, both from the sign-off of run 11.
-The table gives the worst slack at each interface, in ps, from the same
-sign-off's timing tables.
+The worst setup slack inside the block is +21.8 ps at SS in ``func`` mode,
+and the worst hold slack +6.0 ps at FF, both from the sign-off of run 25
+on main (release 1.0: +12.4 and +5.7 ps, run 11). The table gives the
+worst slack at each interface, in ps, from run 25's timing tables.
 
 ================  =====  ========  ========  ========  ========
 Interface         Check  func SS   func FF   shift SS  shift FF
 ================  =====  ========  ========  ========  ========
-Lanes in          setup  4,709.7   5,812.3   2,590.6   3,722.1
-Lanes in          hold   767.1     388.0     423.9     22.5
-Frame strobe in   setup  246.9     366.9     4,742.9   4,862.9
-Frame strobe in   hold   78.0      21.8      78.0      21.8
-Antenna out       setup  230.2     397.4     4,686.2   4,853.4
-Antenna out       hold   132.5     59.1      132.5     59.1
-AHB in            setup  863.2     1,403.8   3,863.2   4,403.8
-AHB in            hold   170.0     11.7      170.0     11.7
-AHB out           setup  1,205.1   1,560.7   4,205.1   4,560.7
-AHB out           hold   173.0     21.4      173.0     21.4
-Scan in           setup  179.8     312.1     3,675.7   4,237.6
-Scan in           hold   51.2      10.1      51.2      10.1
-Scan out          setup  124.9     269.8     3,738.6   4,265.7
-Scan out          hold   111.2     26.0      111.2     26.0
+Lanes in          setup  4,797.3   5,847.5   2,681.5   3,759.5
+Lanes in          hold   781.3     397.2     418.2     29.9
+Frame strobe in   setup  209.7     350.0     4,705.7   4,846.0
+Frame strobe in   hold   116.4     39.0      116.4     39.0
+Antenna out       setup  297.7     418.9     4,753.7   4,874.9
+Antenna out       hold   128.7     55.5      128.7     55.5
+AHB in            setup  756.2     1,361.6   3,756.2   4,361.6
+AHB in            hold   186.7     23.3      186.7     23.3
+AHB out           setup  1,293.6   1,616.9   4,293.6   4,616.9
+AHB out           hold   177.9     22.7      177.9     22.7
+Scan in           setup  148.6     292.4     3,643.8   4,221.9
+Scan in           hold   88.2      26.7      88.2      26.7
+Scan out          setup  190.6     307.7     3,722.0   4,261.2
+Scan out          hold   141.6     23.4      141.6     23.4
 ================  =====  ========  ========  ========  ========
 
 The block's inside hold margin is small, and no run of this block has
