@@ -111,23 +111,23 @@ reset, and every gate is open in shift. The table gives each finding.
 Case    Severity  Failing case                                    Fix, or reason for none                          Covered by
 ======  ========  ==============================================  ===============================================  ==============================================
 G1      high      Registers behind a gate arrive a gate and a     The tree builder balances the registers behind   the project's clock check over every sink at
-                  branch after the ungated ones, and the SRAM     each gate with the ungated ones, the gate's      each mode and corner (runs 18, 20 and 21, and the
-                  pins lead them, so skew exceeds 80 ps.          clock input arriving earlier (section 14.3).     release 1.1 sign-off)
-G2      medium    The duties of the savings table are averages    The table states that its duties are those of    the power check of the release 1.1 sign-off
+                  branch after the ungated ones, and the SRAM     each gate with the ungated ones, the gate's      each mode and corner (runs 18, 20, 21 and 25)
+                  pins lead them, so skew exceeds 80 ps.          clock input arriving earlier (section 14.3).
+G2      medium    The duties of the savings table are averages    The table states that its duties are those of    the power check of runs 23 and 25
                   over a run that is idle much of the time, so    the power check's workload, and gives the        on the same workload
                   sustained operation saves less.                 sustained estimate of about 61 mW.
-G3      medium    An analysis that reused release 1.0's           Not a change: the power check runs the           the power check of the release 1.1 sign-off
-                  activity would show no saving.                  workload on the final netlist, gates and macro   (macro power against 87.9 mW)
+G3      medium    An analysis that reused release 1.0's           Not a change: the power check runs the           the power check of runs 23 and 25
+                  activity would show no saving.                  workload on the final netlist, gates and macro   (macro power 16.7 mW against 87.9)
                                                                   clock pins included.
 G4      medium    A group gated by its load condition alone       A gate's enable is the OR of every condition     co-simulations of each gated unit against
                   misses a clear, and bits without reset would    under which any bit of its group changes, and    release 1.0 (``make gating-test``), top bench
                   load during reset.                              groups are split where the conditions differ.
-G5      medium    Removing some 4,700 multiplexers takes the      The planned size and the outline follow the      the own size and floorplan checks of the
-                  size below the planned range and the            gated design's measurement (sections 13 and      release 1.1 sign-off
+G5      medium    Removing some 4,700 multiplexers takes the      The planned size and the outline follow the      the own size and floorplan checks of runs 23
+                  size below the planned range and the            gated design's measurement (sections 13 and      and 25
                   utilization below 56%.                          17.1).
-G6      low       The gated groups were not listed.               Section 14.2 lists them.                         synthesis gate count in run 19's record
-G7      low       A lane buffer's write port is written in every  Those ports and the ``hclk`` write ports stay    run 18 (gated) against run 19 (ungated), clock
-                  lane cycle, so its gate saves nothing in        ungated, since run 18 showed their gates         check
+G6      low       The gated groups were not listed.               Section 14.2 lists them.                         167 ICG cells in the layouts of runs 23 and 25
+G7      low       A lane buffer's write port is written in every  Those ports and the ``hclk`` write ports stay    run 18 (gated) against runs 21, 22
+                  lane cycle, so its gate saves nothing in        ungated, since run 18 showed their gates         and 25, clock check
                   sustained operation.                            skewing the small trees (section 14.1).
 G8      low       A macro gate's enable is due a gate's delay     Not a change of the design: the gates' enable    sign-off timing of both modes at SS and FF,
                   earlier than the macro's enable pin was.        paths are timed as clock-gating checks at        worst paths in the run records

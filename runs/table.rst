@@ -39,4 +39,6 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 21   10          final      +18.9      0        +3.7     0           0    82,477      early SRAM taps delayed, skew 64 ps
 22   10          final      +13.0      0        +8.1     0           0    82,610      input hold margin, hand-off passes
 23   10          sign-off   +19.3      0        +6.9     n/a         0    82,610      make release fails: rtl, slew, record, X
+24   10          final      n/a        n/a      n/a      0           0    see r25     slew ECO; stopped in sign-off
+25   10          sign-off   +21.8      0        +6.0     n/a         0    82,159      gated design: make signoff passes
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
