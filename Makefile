@@ -24,7 +24,7 @@ include tools/sweep.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-units floorplan place cts grt route gds handoff signoff release picture report-place \
-        check-floorplan make-names gating-test ci ci-flow ci-early ci-equiv sweep clean FORCE
+        check-floorplan make-names gating-test scan-enable-timing ci ci-flow ci-early ci-equiv sweep clean FORCE
 
 all: gds handoff
 
@@ -312,6 +312,28 @@ $(HANDOFF)/$(DESIGN)_constraint_check.rpt: $(CONSTRAINT_SLACKS) scripts/constrai
 	python3 scripts/constraint_compare.py $(CONSTRAINT_CHECK_DIR) --modes $(CHECK_MODES) \
 	  --corners $(MODEL_CORNERS) --report $@ > /dev/null || { cat $@; exit 1; }
 	tail -n 1 $@
+
+# ----------------------------------------------------------------------------
+# Scan enable at the clock gates
+# ----------------------------------------------------------------------------
+
+# A read, not a check, and not part of the release: both modes hold scan_en
+# constant, so this times its change at every clock gate's test enable
+# under the functional constraints with the case analysis lifted, at SS and
+# at FF, one session a corner.
+SCAN_ENABLE_DIR := $(HANDOFF)/scan_enable
+SCAN_ENABLE_CORNERS := SS FF
+
+scan-enable-timing: $(SCAN_ENABLE_CORNERS:%=$(SCAN_ENABLE_DIR)/%.rpt)
+	@tail -q -n 1 $^
+
+$(SCAN_ENABLE_DIR)/%.rpt: $(RESULTS)/6_final.gds $(SDC_ALL) scripts/scan_enable_timing.tcl
+	mkdir -p $(SCAN_ENABLE_DIR)
+	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
+	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_func.sdc LIBS="$(call corner_libs,$*)" \
+	  GATE_CELLS='ICG*' TEST_ENABLE_PIN=SE REPORT_FILE=$(CURDIR)/$@ \
+	  $(PNR_RUN) scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/$*.log 2>&1 \
+	  || { tail $(SCAN_ENABLE_DIR)/$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Gray-bus report

@@ -198,10 +198,19 @@ and the clock gates are not scanned.
 ``scan_en`` drives every scan flop and the test enable of every clock gate.
 While it is high every gate is open, so every register and every SRAM port
 is clocked in every shift cycle. Each mode holds ``scan_en`` constant, so
-no timing run covers its change at the gates, where a change close to a
+no sign-off mode covers its change at the gates, where a change close to a
 clock edge could cut a pulse of a whole group. The tester must therefore
 change ``scan_en`` at least one shift period before a capture edge and
 after it.
+
+``make scan-enable-timing`` times that change as a read, not a check: the
+functional constraints with the case analysis on ``scan_en`` lifted, its
+own input delays (452 ps late, 0 early), to the test enable of each of the
+167 clock gates. On run 25's layout the last gate sees ``scan_en`` 1,760
+ps after the core clock's edge at SS, which misses one 904 ps cycle by
+790 ps, and hold holds by 117.6 ps at FF (218.2 at SS). ``scan_en`` must
+therefore never change at the functional rate: against one shift period of
+10 ns the same path has some 8.3 ns to spare.
 
 8 Margins
 =========
