@@ -14,13 +14,14 @@ abstract LEF, routed netlist, parasitics, a timing model for each of the SS,
 FF and TT corners, and the constraints of the ``func`` and ``shift`` modes.
 ``make handoff`` builds every view from the final database into
 ``build/flow/handoff``, beside the Gray-bus and latency-sweep reports.
-Release 1.0 (commit 6297aa5, runs 11 and 13) is the signed-off block. Main
-holds the clock-gated design of release 1.1, which is not yet released,
-and the figures below are main's, from the clean-checkout ``make
-signoff`` of run 25 (commit f869b24), unless a release 1.0 figure is
+Release 1.1 (commit bfc48f9, release run 26) is the signed-off block, the
+clock-gated design; release 1.0 (commit 6297aa5, runs 11 and 13) came
+before it. The figures below are release 1.1's, from the clean-checkout
+``make signoff`` of run 25 (commit f869b24), whose layout, tables and
+sign-off figures run 26 rebuilt unchanged, unless a release 1.0 figure is
 named.
 
-The die is 217.08 by 144.72 um (31,416 um2) in main and was 220.32 by
+The die is 217.08 by 144.72 um (31,416 um2) in release 1.1 and was 220.32 by
 146.88 um (32,361 um2) in release 1.0, with the core 1.08 um inside it.
 Signals route on M1 to M7. M8 carries only the supply mesh, and the M9
 straps are the block's supply pins. The abstract LEF closes M1 to M7 over
@@ -87,7 +88,7 @@ Clock          SS               TT               FF
 The port budgets of the block count from the mean arrival of each clock's
 tree, not from the clock pin. In release 1.0 that mean was 223.8 ps for
 ``core_clk`` and 107.5 ps for ``hclk`` at SS (171.9 and 78.1 at TT, 144.7
-and 63.6 at FF). For main, each handed-off constraint file names the
+and 63.6 at FF). For release 1.1, each handed-off constraint file names the
 register nearest the mean as its reference pin.
 The top must balance the block's ``core_clk`` pin against the clock of the
 link layer and of the strobe source so that the block's mean arrival lines
@@ -217,7 +218,7 @@ therefore never change at the functional rate: against one shift period of
 
 The worst setup slack inside the block is +21.8 ps at SS in ``func`` mode,
 and the worst hold slack +6.0 ps at FF, both from the sign-off of run 25
-on main (release 1.0: +12.4 and +5.7 ps, run 11). The table gives the
+on release 1.1's layout (release 1.0: +12.4 and +5.7 ps, run 11). The table gives the
 worst slack at each interface, in ps, from run 25's timing tables.
 
 ================  =====  ========  ========  ========  ========
