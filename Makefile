@@ -435,6 +435,31 @@ release: all
 sweep: $(SWEEP_REPORT)
 
 # ============================================================================
+# Release 1.2: the saturation flags as an ECO on release 1.1's layout
+# ============================================================================
+
+# Release 1.1's RTL, bench and model stay as they are. The release 1.2
+# change is a set of patches, applied to a copy in the build folder, whose
+# sources eco/design.json names for the ECO's sign-off configuration.
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_DIR)/sources.sha
+
+$(ECO_DIR)/sources.sha: FORCE
+	@mkdir -p $(ECO_DIR)
+	@{ sha256sum $(ECO_PATCHES) rtl/*.sv tb/*.sv model/*.py | cut -c1-64; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  rm -rf $(ECO_SRC).tmp && mkdir -p $(ECO_SRC).tmp && cp -r rtl tb model $(ECO_SRC).tmp/ && \
+	  for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC).tmp -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	  done && \
+	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).tmp $(ECO_SRC) && mv $@.new $@ && echo "eco-sources: patches applied"; fi
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

@@ -122,8 +122,10 @@ Offset   Name             Access  Reset       Fields
 0x18     ``ERROR``        W1C     0           see below
 0x1C     ``IRQ_STATUS``   W1C     0           [0] SWAP: banks swapped; [1] RELEASE:
                                               readers released
-0x20     ``IRQ_ENABLE``   RW      0           [22:0] enables of ``ERROR``; [25:24]
-                                              enables of ``IRQ_STATUS``
+0x20     ``IRQ_ENABLE``   RW      0           [22:0] enables of ``ERROR`` [22:0];
+                                              [25:24] enables of ``IRQ_STATUS``;
+                                              [29:26] enables of ``ERROR`` [26:23]
+                                              (release 1.2)
 0x24     ``FILL``         RO      0           lane n's fill level at the last release in
                                               bits 8n+6 to 8n
 0x28     ``REPRIME``      RO/W    0           [7:0] largest re-prime time in cycles;
@@ -162,7 +164,28 @@ Bits     Name                     Set when
 20       STROBE                   a later strobe missed the multiframe count
 21       LATENCY                  ``LATENCY`` was below ``FIXED_DELAY`` at a strobe
 22       DROP                     a channel-filter job missed its release
+26:23    SATURATION[n]            release 1.2: the combiner saturated antenna n's I
+                                  or Q in a sample sent with ``ant_valid`` high
 =======  =======================  =================================================
+
+Release 1.1 has no ``SATURATION`` bits: it reads ``ERROR`` [26:23] and
+``IRQ_ENABLE`` [29:26] as zero and ignores writes to them, like every other
+reserved bit.
+
+In release 1.2, ``SATURATION[n]`` is set when antenna n's I or Q part of a
+sample on ``ant_data`` is the clipped value of the sum (specification,
+section 8.2), not when the sum equals the largest or smallest value exactly.
+Let C be the core cycle in which that sample is on ``ant_data`` with
+``ant_valid`` high. The combiner registers the flag with the sample, so it is
+high in cycle C; one stage carries it from the east edge towards the
+registers (high in C + 1); the bit is set at the edge that ends cycle C + 1.
+A register access of the bridge in cycle C + 2 or later reads it set, and
+``irq`` rises two ``hclk`` edges after the interrupt level, which follows
+the bit in cycle C + 3. A write of 1 to the bit in cycle C + 1 leaves it set
+(section 6). A core reset clears the bits, their enables and the stage
+between, so no flag of a sample before the reset sets a bit after it.
+Samples are sent only while the block runs, so nothing sets a bit during
+``STOP`` or before a release.
 
 5 Memory windows
 ================
