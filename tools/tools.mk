@@ -16,6 +16,9 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | tail -1; laypnr -version 2>&1 
 
 SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
 
+# Units that the file list leaves out are looked up here.
+SYNTH_RTL ?= rtl
+
 # $(call synthesize,top,files,sdc,out_dir,report_dir[,settings])
 define synthesize
 	mkdir -p $(4) $(5)
@@ -23,7 +26,7 @@ define synthesize
 	cd $(CURDIR) && $(6) SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) \
 	  SYNTH_OUT_DIR=$(4) SYNTH_REPORT_DIR=$(5) SYNTH_THREADS=$(THREADS) \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  SYNTH_RTL_DIR=$(CURDIR)/rtl SYNTH_SDC_HELPERS=$(SIGNOFF_HOME) \
+	  SYNTH_RTL_DIR=$(CURDIR)/$(SYNTH_RTL) SYNTH_SDC_HELPERS=$(SIGNOFF_HOME) \
 	  $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(5)/synth.log
 endef
