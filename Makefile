@@ -459,6 +459,61 @@ $(ECO_DIR)/sources.sha: FORCE
 	  done && \
 	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).tmp $(ECO_SRC) && mv $@.new $@ && echo "eco-sources: patches applied"; fi
 
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH    := $(ECO_DIR)/synth/$(DESIGN).v
+ECO_REPORTS  := $(ECO_DIR)/reports
+
+$(ECO_DIR)/synth.sha: $(ECO_DIR)/sources.sha FORCE
+	$(call digest,$(ECO_DIR)/sources.sha $(SDC_ALL) tools/synth.tcl, \
+	  $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS))
+
+$(ECO_SYNTH): SYNTH_RTL = $(ECO_SRC)/rtl
+$(ECO_SYNTH): $(ECO_DIR)/synth.sha
+	$(call synthesize,$(DESIGN),$(addprefix $(CURDIR)/,$(ECO_RTL_FILES)),$(CURDIR)/$(SDC),$(CURDIR)/$(ECO_DIR)/synth,$(CURDIR)/$(ECO_REPORTS))
+
+# ----------------------------------------------------------------------------
+# Layout ECO
+# ----------------------------------------------------------------------------
+
+# The changed registers' cones of the patched netlist go into release 1.1's
+# routed database, and the stage writes what the flow's finish step reads.
+# The finish step then writes the final views and the GDS as it does for
+# release 1.1, in a flow variant of its own.
+ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
+ECO_PATCH   := $(ECO_DIR)/patch.tsv
+ORFS_ECO     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+
+.PHONY: eco eco-patch
+
+eco-patch: $(ECO_PATCH)
+
+$(ECO_PATCH): $(ECO_SYNTH) $(RESULTS)/6_final.gds scripts/eco_patch.py
+	python3 scripts/eco_patch.py $(ECO_SYNTH) $(RESULTS)/6_final.v $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+	  --output $@ | tee $(ECO_DIR)/patch.txt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(RESULTS)/6_final.gds flow/eco.tcl flow/parasitics.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	ECO_START_ODB=$(CURDIR)/$(RESULTS)/6_final.odb ECO_START_SDC=$(CURDIR)/$(RESULTS)/6_final.sdc \
+	  ECO_PATCH=$(CURDIR)/$(ECO_PATCH) ECO_REPORT_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_ODB=$(CURDIR)/$@ \
+	  ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	grep -E "^ECO" $(ECO_DIR)/eco.log
+	@test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/final.tcl
+	$(ORFS_ECO) do-6_report do-gds
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.gds
+	@test -f $@
+
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
+
 # ============================================================================
 # Continuous integration
 # ============================================================================

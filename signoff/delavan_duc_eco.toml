@@ -8,13 +8,13 @@ design  = "eco/design.json"
 
 [vars]
 release = "build/flow/results/asap7/delavan_duc/base"
-eco     = "build/eco"
+eco     = "build/flow/results/asap7/delavan_duc/eco"
 
 # The patched RTL's synthesis, and the layout of the ECO on release 1.1's
 [files]
-synth = "$eco/synth/delavan_duc.v"
-def   = "$eco/results/7_final.def"
-gds   = "$eco/results/7_final.gds"
+synth = "build/eco/synth/delavan_duc.v"
+def   = "$eco/6_final.def"
+gds   = "$eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -116,6 +116,14 @@ mode = "func"
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "the slave takes SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] decides"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+[frozen]
+start = "$release/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # ----------------------------------------------------------------------------
 # Release 1.1 targets
