@@ -504,6 +504,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(RESULTS)/6_final.gds flow/eco.tcl fl
 	  ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep -E "^ECO" $(ECO_DIR)/eco.log
+	python3 scripts/eco_frozen_list.py signoff/delavan_duc_eco.toml $(ECO_REPORTS)/removed_cells.txt $(ECO_PATCH)
 	@test -f $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/final.tcl

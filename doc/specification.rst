@@ -1061,3 +1061,92 @@ from the active bank in cycles 3n + 3 and 3n + 4 and applies them by cycle
 3n + 6. With each application it sends the carrier's new NCO frequency to
 the NCO mixer, which keeps it pending until the carrier's new-profile
 element arrives.
+
+19 Release 1.2
+==============
+
+Release 1.2 adds a sticky saturation flag for each antenna (interface
+document, section 4) to release 1.1, whose layout is frozen. The change is
+made as an engineering change order on release 1.1's routed database, so
+every cell of release 1.1 keeps its place and every clock sink its leaf.
+
+19.1 Function
+-------------
+
+The combiner marks each element whose I or Q part sat16 clips (section 8.2):
+a value fits in 16 bits exactly when its bits 18 to 15 all copy the sign.
+The mark travels with the element through the six-element history, and the
+output register takes antenna n's mark with its sample, so the flag of
+antenna n is high in the cycle in which its clipped sample is on
+``ant_data`` with ``ant_valid`` high. One register stage carries the four
+flags from the east band to the register file, where they set ``ERROR``
+bits 26 to 23. ``IRQ_ENABLE`` bits 29 to 26 enable them into ``irq``. Every
+new register has the core reset. Outputs, latency and re-prime time are
+those of release 1.1.
+
+19.2 Patched cone
+-----------------
+
+The patched RTL is synthesized as release 1.1's was. Its netlist has 22
+registers that release 1.1 lacks, and 8 registers of release 1.1 whose
+inputs now reach them. The ECO takes the fan-in gates of these 30 register
+inputs, back to registers, macros and ports, from the new netlist.
+
+==================================================  =====
+Part of the cone (synthesis of the patched RTL)     Count
+==================================================  =====
+New registers: ``recent_clipped`` (6),              22
+``ant_saturated`` (4), ``saturation_events`` (4),
+``saturation_bits`` (4), ``saturation_enable`` (4)
+Changed registers: ``irq_level``, bridge read       8
+data bits 29 to 23
+Gates of the 30 register inputs                     229
+Cells of the cone                                   251
+==================================================  =====
+
+The bridge's read data bits take the whole read multiplexer of their bit
+with them, which is most of the 229 gates. The gates that fed the changed
+registers before, and drive nothing else, are removed.
+
+19.3 Targets
+------------
+
+The ECO is held to these bounds besides every limit and goal of release
+1.1, its own checks on the new layout and the latency sweep on the patched
+RTL and its final netlist.
+
+==========================  ==========  ==============================================
+Figure                      Bound       Derivation
+==========================  ==========  ==============================================
+Cells added                 800         the cone's 251 cells, with room for slew and
+                                        hold buffers on the 190 um path from the east
+                                        band and on the scan detours, about three
+                                        times the cone
+Cells of release 1.1 moved  0           a frozen layout
+Nets rerouted               4,444       5% of release 1.1's 88,895 nets
+Longest scan chain          1,011       release 1.1's longest chain
+==========================  ==========  ==============================================
+
+19.4 Layout
+-----------
+
+The removed cells leave their sites empty, and fill is taken out and put
+back around the new cells. Each new register is placed at the mean of its
+own unit's registers, so the combiner's new registers stay in the east band
+and the register file's in the west. Each new gate goes to the mean of the
+cells that drive and take its signals. Legalization then places the new
+cells with every cell of release 1.1 held where it stands. Each new flop is
+clocked from the nearest leaf net of its own clock's tree, and takes
+``scan_en`` from the nearest net of its buffer tree.
+
+The 16 core chains of release 1.1 hold 1,008 to 1,011 flops, which leaves
+room for exactly 22 flops below 1,011. Each new flop goes into the chain
+where it adds the least wire, the flop with the most to lose first, so every
+core chain holds 1,011 flops in release 1.2. A new flop takes the signal
+that reached the next scan input, after the chain's hold cells. Where that
+is the functional output of a flop, a buffer beside that flop carries the
+chain, so that no functional path gets a longer wire.
+
+Only the touched nets are routed again. Slew, load, setup and hold are then
+repaired with every cell and net of release 1.1 held, and the repaired nets
+routed again.

@@ -122,8 +122,45 @@ reason = "the slave takes SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] 
 # ----------------------------------------------------------------------------
 
 [frozen]
-start = "$release/6_final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "$release/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "placement: the 116 gates and buffers of the old cones of the bridge read data and the interrupt level, which the patch leaves without loads, are removed; clock_tree: the patch's 22 new flops are added sinks"
+
+# Written from the ECO stage's lists of removed cells and new registers;
+# make eco compares them.
+except = [
+  "_085812_", "_085813_", "_086020_", "_086021_", "_086022_", "_086023_",
+  "_086024_", "_089094_", "_089113_", "_089114_", "_089115_", "_089116_",
+  "_089157_", "_089280_", "_094760_", "_094761_", "_094762_", "_097321_",
+  "_097322_", "_097323_", "_098115_", "_098116_", "_098282_", "_098289_",
+  "_098290_", "_098291_", "_098292_", "_098293_", "_098294_", "_098933_",
+  "_098934_", "_098935_", "_098936_", "_098937_", "_098938_", "_103222_",
+  "_103223_", "_103224_", "_103225_", "_103226_", "_103227_", "_103228_",
+  "_103348_", "_103349_", "_103350_", "_103351_", "_103352_", "_103353_",
+  "_103354_", "_103355_", "_103356_", "_103357_", "_103381_", "_103704_",
+  "_103813_", "_103814_", "_105872_", "_105873_", "_105948_", "_105949_",
+  "_105979_", "_105980_", "_106663_", "_106664_", "_107208_", "_107209_",
+  "_110683_", "_110684_", "_110685_", "_111428_", "_111429_", "_111435_",
+  "_111436_", "_111437_", "_112715_", "_113084_", "_113085_", "_113103_",
+  "_113104_", "_113105_", "_113106_", "_116889_", "_116890_", "_116891_",
+  "_116892_", "_116893_", "_116894_", "_117343_", "_117344_", "_117345_",
+  "_119501_", "_119502_", "_119807_", "_119808_", "rebuffer2636", "rebuffer2638",
+  "rebuffer2642", "rebuffer2645", "rebuffer2646", "rebuffer2653", "rebuffer2654", "rebuffer2655",
+  "rebuffer2662", "rebuffer4162", "rebuffer4163", "rebuffer4164", "rebuffer4165", "rebuffer4166",
+  "rebuffer4186", "rebuffer4187", "rebuffer4188", "rebuffer4189", "rebuffer4190", "rebuffer4191",
+  "rebuffer4192", "rebuffer7698",
+  "u_combiner.ant_saturated[0]$_SDFF_PP0_", "u_combiner.ant_saturated[1]$_SDFF_PP0_",
+  "u_combiner.ant_saturated[2]$_SDFF_PP0_", "u_combiner.ant_saturated[3]$_SDFF_PP0_",
+  "u_combiner.recent_clipped[0]$_DFF_P_", "u_combiner.recent_clipped[1]$_DFF_P_",
+  "u_combiner.recent_clipped[2]$_DFF_P_", "u_combiner.recent_clipped[3]$_DFF_P_",
+  "u_combiner.recent_clipped[4]$_DFF_P_", "u_combiner.recent_clipped[5]$_DFF_P_",
+  "u_registers.saturation_bits[0]$_SDFF_PP0_", "u_registers.saturation_bits[1]$_SDFF_PP0_",
+  "u_registers.saturation_bits[2]$_SDFF_PP0_", "u_registers.saturation_bits[3]$_SDFF_PP0_",
+  "u_registers.saturation_enable[0]$_SDFFE_PP0P_", "u_registers.saturation_enable[1]$_SDFFE_PP0P_",
+  "u_registers.saturation_enable[2]$_SDFFE_PP0P_", "u_registers.saturation_enable[3]$_SDFFE_PP0P_",
+  "u_registers.saturation_events[0]$_SDFF_PP0_", "u_registers.saturation_events[1]$_SDFF_PP0_",
+  "u_registers.saturation_events[2]$_SDFF_PP0_", "u_registers.saturation_events[3]$_SDFF_PP0_",
+]
 
 # ----------------------------------------------------------------------------
 # Release 1.1 targets
@@ -143,3 +180,22 @@ max    = 85000
 [[goal]]
 figure = "die_area_um2"
 max    = 31416.2
+
+# ----------------------------------------------------------------------------
+# Release 1.2 ECO targets (specification, section 19.3)
+# ----------------------------------------------------------------------------
+
+# The patch's cone of 251 cells, with room for slew and hold buffers
+[[goal]]
+figure = "cells_added"
+max    = 800
+
+# A frozen layout
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# 5% of release 1.1's 88,895 nets
+[[goal]]
+figure = "nets_rerouted"
+max    = 4444
