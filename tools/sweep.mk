@@ -18,11 +18,15 @@ SWEEP_PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # Sources
 # ============================================================================
 
+# The design file names the RTL and the bench: release 1.2's names the
+# patched copies.
+SWEEP_DESIGN ?= $(SWEEP_ROOT)/design.json
 SWEEP_RTL    := $(addprefix $(SWEEP_ROOT)/,$(shell python3 -c "import json; \
-                  print(' '.join(json.load(open('$(SWEEP_ROOT)/design.json'))['files']))"))
+                  print(' '.join(json.load(open('$(SWEEP_DESIGN)'))['files']))"))
 SWEEP_MODELS := $(wildcard $(SWEEP_ROOT)/macros/*.sv)
-SWEEP_BENCH  := $(wildcard $(SWEEP_ROOT)/tb/duc_tb_*.sv) $(SWEEP_ROOT)/tb/delavan_duc_tb.sv
-SWEEP_JITTER := $(SWEEP_ROOT)/tb/duc_sync_jitter.sv
+SWEEP_BENCH  := $(addprefix $(SWEEP_ROOT)/,$(shell python3 -c "import json; \
+                  print(' '.join(json.load(open('$(SWEEP_DESIGN)'))['bench']['files']))"))
+SWEEP_JITTER := $(dir $(lastword $(SWEEP_BENCH)))duc_sync_jitter.sv
 SWEEP_ICG    := $(SWEEP_ROOT)/tests/cells/ICGx1_ASAP7_75t_R.sv
 
 SWEEP_CASE_NAMES := $(shell awk '!/^\#/ && NF == 7 {print $$1}' $(SWEEP_CASES))
