@@ -16,6 +16,12 @@ SIGNOFF_HOME = /opt/signoff
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 
+# The latency sweep of the hand-off runs on release 1.2's patched RTL and
+# bench and on the ECO's final netlist.
+SWEEP_DESIGN  := $(CURDIR)/eco/design.json
+SWEEP_NETLIST := $(CURDIR)/build/flow/results/asap7/$(DESIGN)/eco/6_final.v
+SWEEP_DIR     := $(CURDIR)/build/sweep_eco
+
 include tools/tools.mk
 include tools/resets.mk
 include tools/checks.mk
@@ -26,7 +32,7 @@ include tools/sweep.mk
 .PHONY: all synth synth-units floorplan place cts grt route gds handoff signoff release picture report-place \
         check-floorplan make-names gating-test scan-enable-timing ci ci-flow ci-early ci-equiv sweep clean FORCE
 
-all: gds handoff
+all: gds eco handoff
 
 # ============================================================================
 # Inputs
@@ -189,6 +195,9 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 # constraints are written without input drivers, which the integration
 # brings.
 HANDOFF ?= $(BUILD)/handoff
+
+# Release 1.2's views come from the ECO's layout.
+HANDOFF_SOURCE := $(BUILD)/results/asap7/$(DESIGN)/eco
 MODEL_CORNERS := SS FF TT
 
 # A mode and corner pair, named MODE_CORNER
@@ -211,26 +220,26 @@ HANDOFF_REPORTS := $(HANDOFF)/$(DESIGN)_gray_bus.rpt $(HANDOFF)/$(DESIGN)_model_
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 
-HANDOFF_RUN = ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
+HANDOFF_RUN = ODB_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.odb SPEF_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.spef \
               SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_func.sdc
 
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_SOURCE)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).v: $(RESULTS)/6_final.gds
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_SOURCE)/6_final.gds
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.v $@
+	cp $(HANDOFF_SOURCE)/6_final.v $@
 
-$(HANDOFF)/$(DESIGN).spef: $(RESULTS)/6_final.gds
+$(HANDOFF)/$(DESIGN).spef: $(HANDOFF_SOURCE)/6_final.gds
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.spef $@
+	cp $(HANDOFF_SOURCE)/6_final.spef $@
 
 # The abstract as written has its pins under the blockages: they are opened,
 # and the result is held to the pin edges of the interface document.
 ABSTRACT_DIR := $(HANDOFF)/abstract
 
-$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.gds flow/handoff.tcl scripts/abstract_lef.py \
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_SOURCE)/6_final.gds flow/handoff.tcl scripts/abstract_lef.py \
                           scripts/check_abstract_lef.py doc/interface.rst
 	mkdir -p $(ABSTRACT_DIR)
 	$(HANDOFF_RUN) LIBS="$(call corner_libs,SS)" LEF_OUT=$(CURDIR)/$(ABSTRACT_DIR)/written.lef \
@@ -239,14 +248,14 @@ $(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.gds flow/handoff.tcl scripts/abstra
 	python3 scripts/check_abstract_lef.py $@ > $(ABSTRACT_DIR)/check.rpt || { cat $(ABSTRACT_DIR)/check.rpt; exit 1; }
 	tail -n 1 $(ABSTRACT_DIR)/check.rpt
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.gds flow/handoff.tcl $(SDC_ALL)
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_SOURCE)/6_final.gds flow/handoff.tcl $(SDC_ALL)
 	mkdir -p $(HANDOFF)
 	$(HANDOFF_RUN) LIBS="$(call corner_libs,$*)" LIB_NAME=$(DESIGN)_$* LIB_OUT=$(CURDIR)/$@ \
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/lib_$*.log 2>&1 || { tail $(HANDOFF)/lib_$*.log; exit 1; }
 
-$(HANDOFF_SDC): $(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.gds $(SDC_ALL) flow/handoff.tcl
+$(HANDOFF_SDC): $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_SOURCE)/6_final.gds $(SDC_ALL) flow/handoff.tcl
 	mkdir -p $(HANDOFF)
-	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
+	ODB_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.odb SPEF_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.spef \
 	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$(call handoff_mode,$*).sdc \
 	  LIBS="$(call corner_libs,$(call handoff_corner,$*))" SDC_OUT=$(CURDIR)/$@ \
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/sdc_$*.log 2>&1 || { tail $(HANDOFF)/sdc_$*.log; exit 1; }
@@ -260,11 +269,11 @@ $(HANDOFF_SDC): $(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.gds $(SDC_ALL) fl
 COMPARED_CORNERS := $(MODEL_CORNERS)
 MODEL_CHECK_DIR  := $(HANDOFF)/model_check
 
-$(MODEL_CHECK_DIR)/wrapper.v: $(RESULTS)/6_final.gds scripts/model_compare.py
+$(MODEL_CHECK_DIR)/wrapper.v: $(HANDOFF_SOURCE)/6_final.gds scripts/model_compare.py
 	mkdir -p $(MODEL_CHECK_DIR)
-	python3 scripts/model_compare.py wrapper $(RESULTS)/6_final.v --top $(DESIGN) --name $(DESIGN)_wrapper --output $@
+	python3 scripts/model_compare.py wrapper $(HANDOFF_SOURCE)/6_final.v --top $(DESIGN) --name $(DESIGN)_wrapper --output $@
 
-$(MODEL_CHECK_DIR)/block_%.arcs: $(RESULTS)/6_final.gds $(SDC_ALL) scripts/model_arcs.tcl
+$(MODEL_CHECK_DIR)/block_%.arcs: $(HANDOFF_SOURCE)/6_final.gds $(SDC_ALL) scripts/model_arcs.tcl
 	mkdir -p $(MODEL_CHECK_DIR)
 	$(HANDOFF_RUN) SIDE=block LIBS="$(call corner_libs,$*)" ARCS_FILE=$(CURDIR)/$@ \
 	  $(PNR_RUN) scripts/model_arcs.tcl > $(MODEL_CHECK_DIR)/block_$*.log 2>&1 || { tail $(MODEL_CHECK_DIR)/block_$*.log; exit 1; }
@@ -289,17 +298,17 @@ $(HANDOFF)/$(DESIGN)_model_check.rpt: $(MODEL_ARCS)
 # and corner.
 CONSTRAINT_CHECK_DIR := $(HANDOFF)/constraint_check
 
-$(CONSTRAINT_CHECK_DIR)/own_%.slacks: $(RESULTS)/6_final.gds $(SDC_ALL) scripts/port_slacks.tcl
+$(CONSTRAINT_CHECK_DIR)/own_%.slacks: $(HANDOFF_SOURCE)/6_final.gds $(SDC_ALL) scripts/port_slacks.tcl
 	mkdir -p $(CONSTRAINT_CHECK_DIR)
-	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
+	ODB_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.odb SPEF_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.spef \
 	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$(call handoff_mode,$*).sdc \
 	  LIBS="$(call corner_libs,$(call handoff_corner,$*))" SLACKS_FILE=$(CURDIR)/$@ \
 	  $(PNR_RUN) scripts/port_slacks.tcl > $(CONSTRAINT_CHECK_DIR)/own_$*.log 2>&1 \
 	  || { tail $(CONSTRAINT_CHECK_DIR)/own_$*.log; exit 1; }
 
-$(CONSTRAINT_CHECK_DIR)/handoff_%.slacks: $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN)_%.sdc scripts/port_slacks.tcl
+$(CONSTRAINT_CHECK_DIR)/handoff_%.slacks: $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF)/$(DESIGN)_%.sdc scripts/port_slacks.tcl
 	mkdir -p $(CONSTRAINT_CHECK_DIR)
-	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
+	ODB_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.odb SPEF_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.spef \
 	  SDC_FILE=$(CURDIR)/$(HANDOFF)/$(DESIGN)_$*.sdc \
 	  LIBS="$(call corner_libs,$(call handoff_corner,$*))" SLACKS_FILE=$(CURDIR)/$@ \
 	  $(PNR_RUN) scripts/port_slacks.tcl > $(CONSTRAINT_CHECK_DIR)/handoff_$*.log 2>&1 \
@@ -327,9 +336,9 @@ SCAN_ENABLE_CORNERS := SS FF
 scan-enable-timing: $(SCAN_ENABLE_CORNERS:%=$(SCAN_ENABLE_DIR)/%.rpt)
 	@tail -q -n 1 $^
 
-$(SCAN_ENABLE_DIR)/%.rpt: $(RESULTS)/6_final.gds $(SDC_ALL) scripts/scan_enable_timing.tcl
+$(SCAN_ENABLE_DIR)/%.rpt: $(HANDOFF_SOURCE)/6_final.gds $(SDC_ALL) scripts/scan_enable_timing.tcl
 	mkdir -p $(SCAN_ENABLE_DIR)
-	ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
+	ODB_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.odb SPEF_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.spef \
 	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_func.sdc LIBS="$(call corner_libs,$*)" \
 	  GATE_CELLS='ICG*' TEST_ENABLE_PIN=SE REPORT_FILE=$(CURDIR)/$@ \
 	  $(PNR_RUN) scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/$*.log 2>&1 \
@@ -344,9 +353,9 @@ $(SCAN_ENABLE_DIR)/%.rpt: $(RESULTS)/6_final.gds $(SDC_ALL) scripts/scan_enable_
 # the gray_bus folder below CHECKS_DIR.
 GRAY_BUS_DIR := $(HANDOFF)/gray_bus
 
-$(HANDOFF)/$(DESIGN)_gray_bus.rpt: $(RESULTS)/6_final.def scripts/gray_bus.tcl scripts/gray_bus_report.py
+$(HANDOFF)/$(DESIGN)_gray_bus.rpt: $(HANDOFF_SOURCE)/6_final.def scripts/gray_bus.tcl scripts/gray_bus_report.py
 	$(MAKE) --no-print-directory -j 2 -f tools/checks.mk $(CHECK_PAIRS:%=gray-bus-%) \
-	  CHECKS_DIR=$(HANDOFF) CHECK_DEF=$(RESULTS)/6_final.def CHECK_THREADS=2
+	  CHECKS_DIR=$(HANDOFF) CHECK_DEF=$(HANDOFF_SOURCE)/6_final.def CHECK_THREADS=2
 	python3 scripts/gray_bus_report.py $(GRAY_BUS_DIR) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
 	  --design $(DESIGN) --output $@
 
@@ -414,14 +423,46 @@ define signoff_all
 	exit $$status
 endef
 
-signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/3_place.def
-	$(call signoff_all,build/signoff/$(DESIGN))
+# Release 1.2's sign-off and own checks, on the ECO's layout and netlists
+ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_SYNTH_NETLIST=$(ECO_SYNTH) \
+             CHECK_RTL="$(ECO_RTL_FILES)" RESETS_RTL=$(CURDIR)/$(ECO_SRC)/rtl RESETS_BUILD=$(CURDIR)/build/resets_eco
+
+# $(call signoff_eco,folder,flags)
+define signoff_eco
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out $(1) $(2) || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) own-checks reset-test $(ECO_CHECKS) || status=1; \
+	python3 scripts/worst_paths.py $(1)/timing/func/SS/setup.rpt > $(1)/worst_setup.txt || status=1; \
+	python3 scripts/worst_paths.py $(1)/timing/*/FF/hold.rpt > $(1)/worst_hold.txt || status=1; \
+	cat $(1)/worst_setup.txt $(1)/worst_hold.txt; \
+	exit $$status
+endef
+
+# Release 1.1's final database, as make rebuilds it, against run 26's
+.PHONY: release-1.1-check
+
+release-1.1-check: $(RESULTS)/6_final.def
+	sha256sum --check runs/r26_release.sha256
+
+# Both releases, one whole sign-off at a time: release 1.1 as make rebuilds
+# it, then release 1.2's ECO. Every part runs, and any failure fails the
+# target.
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/3_place.def eco
+	status=0; \
+	$(MAKE) --no-print-directory release-1.1-check || status=1; \
+	( $(call signoff_all,build/signoff/$(DESIGN)) ) || status=1; \
+	( $(call signoff_eco,build/signoff/$(DESIGN)_eco) ) || status=1; \
+	exit $$status
 
 # The release bars leave nothing open, and the release starts from a clean
-# checkout with every view built.
+# checkout with every view built. The views are release 1.2's.
 release: all
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
-	$(call signoff_all,build/signoff/release,--release)
+	status=0; \
+	$(MAKE) --no-print-directory release-1.1-check || status=1; \
+	( $(call signoff_all,build/signoff/release,--release) ) || status=1; \
+	( $(call signoff_eco,build/signoff/release_eco,--release) ) || status=1; \
+	exit $$status
 
 # ============================================================================
 # Latency sweep
@@ -468,7 +509,7 @@ ECO_SYNTH    := $(ECO_DIR)/synth/$(DESIGN).v
 ECO_REPORTS  := $(ECO_DIR)/reports
 
 $(ECO_DIR)/synth.sha: $(ECO_DIR)/sources.sha FORCE
-	$(call digest,$(ECO_DIR)/sources.sha $(SDC_ALL) tools/synth.tcl, \
+	$(call digest,$(ECO_RTL_FILES) $(SDC_ALL) tools/synth.tcl, \
 	  $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS))
 
 $(ECO_SYNTH): SYNTH_RTL = $(ECO_SRC)/rtl
@@ -514,6 +555,13 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.gds
 	@test -f $@
 
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
+
+# Files of the patched copy, for the makefiles that name them
+$(ECO_SRC)/%: $(ECO_DIR)/sources.sha
+	@test -f $@
+
+$(CURDIR)/$(ECO_SRC)/%: $(ECO_DIR)/sources.sha
+	@test -f $@
 
 # ============================================================================
 # Continuous integration

@@ -65,6 +65,19 @@ set new_cells {}
 set new_flops {}
 set flop_clock [dict create]
 
+# Names of the layout escape the brackets of bus bits.
+proc layout_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_cell {name} {
+  set inst [[ord::get_db_block] findInst [layout_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
+  return $inst
+}
+
 proc signal {kind args} {
   set block [ord::get_db_block]
   switch $kind {
@@ -77,7 +90,7 @@ proc signal {kind args} {
     }
     pin {
       lassign $args name pin
-      set inst [$block findInst $name]
+      set inst [find_cell $name]
       if {$inst eq "NULL"} {
         utl::error FLW 950 "ECO patch: no cell $name in the layout"
       }
@@ -115,14 +128,14 @@ while {[gets $patch line] >= 0} {
       if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive threshold]} {
         utl::error FLW 953 "ECO patch: register $name is a $master, which has no scan twin"
       }
-      set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold] $name]
+      set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold] [layout_name $name]]
       [$flop findITerm SE] connect $scan_enable
       lappend new_cells $flop
       lappend new_flops $flop
     }
     cell {
       lassign $fields - name master
-      set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+      set cell [odb::dbInst_create $block [$db findMaster $master] [layout_name $name]]
       if {$cell eq "NULL"} {
         utl::error FLW 954 "ECO patch: cell $name of $master not created"
       }
@@ -130,11 +143,11 @@ while {[gets $patch line] >= 0} {
     }
     clock {
       lassign $fields - name pin kind
-      dict set flop_clock $name [list $pin $kind [lrange $fields 4 end]]
+      dict set flop_clock [layout_name $name] [list $pin $kind [lrange $fields 4 end]]
     }
     connect {
       lassign $fields - name pin kind
-      set iterm [[$block findInst $name] findITerm $pin]
+      set iterm [[find_cell $name] findITerm $pin]
       set old [$iterm getNet]
       if {$old ne "NULL"} {
         touch $old
@@ -189,40 +202,46 @@ proc dead {inst} {
   return [expr {$outputs > 0}]
 }
 
-set removed {}
-set removed_file [open $eco_dir/removed_cells.txt w]
-while {1} {
-  set doomed {}
-  foreach inst [$block getInsts] {
-    if {[dead $inst]} {
-      lappend doomed $inst
-    }
-  }
-  if {[llength $doomed] == 0} {
-    break
-  }
-  foreach inst $doomed {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
+proc remove_dead {} {
+  set count 0
+  while {1} {
+    set doomed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dead $inst]} {
+        lappend doomed $inst
       }
     }
-    puts $removed_file "[$inst getName]\t[[$inst getMaster] getName]"
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-      dict unset ::touched [$net getName]
-      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-      } else {
-        touch $net
+    if {[llength $doomed] == 0} {
+      return $count
+    }
+    foreach inst $doomed {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+      if {[dict exists $::start_cells [$inst getName]]} {
+        lappend ::removed [$inst getName]
+      }
+      set ::new_cells [lsearch -all -inline -not -exact $::new_cells $inst]
+      odb::dbInst_destroy $inst
+      incr count
+      foreach net $nets {
+        dict unset ::touched [$net getName]
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        } else {
+          touch $net
+        }
       }
     }
   }
 }
-close $removed_file
+
+set removed {}
+remove_dead
 puts "ECO: [llength $removed] cells of the old cones removed"
 
 # ============================================================================
@@ -615,6 +634,78 @@ close $scan_file
 set lengths [lmap {chain order} $chains {llength $order}]
 puts "ECO: chain lengths $lengths, longest [tcl::mathfunc::max {*}$lengths] (was $longest)"
 
+# ----------------------------------------------------------------------------
+# Nearest copy of each signal
+# ----------------------------------------------------------------------------
+
+# A new gate that reads a signal of release 1.1 takes it from the nearest
+# net of that signal's buffer tree, not from its root, so that a reset or a
+# decode net with many loads does not gain a long branch.
+proc copies {net} {
+  set found [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]
+          || ![dict exists $::start_cells [$inst getName]]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend found [$other getNet]
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [center [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return ""
+}
+
+set moved_inputs 0
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}
+        || $net eq $scan_enable || [string match eco_* [$net getName]]} {
+      continue
+    }
+    set best ""
+    foreach copy [copies $net] {
+      set place [driver_place $copy]
+      if {$place eq ""} {
+        continue
+      }
+      set reach [distance $place [center $inst]]
+      if {$best eq "" || $reach < [lindex $best 1]} {
+        set best [list $copy $reach]
+      }
+    }
+    if {$best ne "" && [lindex $best 0] ne $net} {
+      $iterm disconnect
+      $iterm connect [lindex $best 0]
+      touch $net
+      touch [lindex $best 0]
+      incr moved_inputs
+    }
+  }
+}
+puts "ECO: $moved_inputs inputs of new cells take a nearer copy of their signal"
+
 # ============================================================================
 # Legal places, supplies and routing
 # ============================================================================
@@ -693,39 +784,64 @@ proc release_unchanged {} {
   }
 }
 
-set before_repair [dict create]
-foreach inst [$block getInsts] {
-  dict set before_repair [$inst getName] [[$inst getMaster] getName]
-}
+# A round repairs, places the new and resized cells, routes their nets and
+# extracts again. Setup is repaired with a margin, since the routes of the
+# round move it by some picoseconds, and rounds go on until both corners meet.
+set setup_margin 15
 
-hold_unchanged
-repair_design -verbose
-repair_timing -setup -verbose
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-release_unchanged
+proc repair_round {} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
 
-# New and resized cells of the repair get a legal place, and their nets a
-# route.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
-    }
-    if {![dict exists $before_repair $name]} {
-      lappend new_cells $inst
+  hold_unchanged
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::setup_margin -verbose
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  release_unchanged
+  puts "ECO: [remove_dead] cells without loads removed after repair"
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      if {![dict exists $before $name]} {
+        lappend ::new_cells $inst
+      }
     }
   }
+  set held [hold_start_cells]
+  detailed_placement
+  release_cells $held
+  check_placement
+  global_connect
+  route_touched
+  route_details
+  extract_routes
 }
-set held [hold_start_cells]
-detailed_placement
-release_cells $held
-check_placement
-global_connect
-route_touched
-route_details
+
+proc timing_met {} {
+  foreach corner {slow fast} {
+    if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  repair_round
+  report_eco_timing "repair round $round"
+  if {[timing_met]} {
+    break
+  }
+}
 
 # ============================================================================
 # Fill
@@ -763,6 +879,11 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
+set removed_file [open $eco_dir/removed_cells.txt w]
+foreach name [lsort $removed] {
+  puts $removed_file "$name\t[lindex [dict get $start_cells $name] 2]"
+}
+close $removed_file
 puts "ECO: cells added $added, removed [llength $removed], moved $moved, resized $resized, nets touched [dict size $touched]"
 
 write_db $::env(ECO_ODB)

@@ -11,7 +11,7 @@ from pathlib import Path
 
 def stage_names(removed, patch):
     """The cells that the stage removed and the registers that the patch adds."""
-    names = [line.split("\t")[0] for line in Path(removed).read_text().splitlines() if line.strip()]
+    names = [line.split("\t")[0].replace("\\", "") for line in Path(removed).read_text().splitlines() if line.strip()]
     names += [line.split("\t")[1] for line in Path(patch).read_text().splitlines()
               if line.startswith("register\t")]
     return names
