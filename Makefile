@@ -500,6 +500,19 @@ $(ECO_DIR)/sources.sha: FORCE
 	  done && \
 	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).tmp $(ECO_SRC) && mv $@.new $@ && echo "eco-sources: patches applied"; fi
 
+# The committed cases against those that release 1.2's reference model
+# writes, each case folder in full
+.PHONY: eco-cases-check
+
+eco-cases-check: $(ECO_DIR)/sources.sha
+	rm -rf $(ECO_DIR)/cases
+	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_DIR)/cases > $(ECO_DIR)/cases.log
+	status=0; \
+	for case in $(ECO_DIR)/cases/*/; do \
+	  diff -r $$case tests/cases/$$(basename $$case) > /dev/null || { echo "case $$(basename $$case) differs"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "eco cases: $$(ls $(ECO_DIR)/cases | wc -l) cases as committed"
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
@@ -627,6 +640,9 @@ ci: make-names
 	$(MAKE) --no-print-directory -j 4 gating-test
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	$(MAKE) --no-print-directory eco-sources eco-cases-check
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function-eco
 	python3 tests/model/test_model.py
 	$(MAKE) --no-print-directory reset-test
 	$(MAKE) --no-print-directory place

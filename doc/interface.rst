@@ -179,7 +179,9 @@ Let C be the core cycle in which that sample is on ``ant_data`` with
 ``ant_valid`` high. The combiner registers the flag with the sample, so it is
 high in cycle C; one stage carries it from the east edge towards the
 registers (high in C + 1); the bit is set at the edge that ends cycle C + 1.
-A register access of the bridge in cycle C + 2 or later reads it set, and
+A read whose register access (the core cycle in which the bridge's core half
+samples the register, which is also the cycle in which a write acts) falls
+in cycle C + 2 or later reads it set, and
 ``irq`` rises two ``hclk`` edges after the interrupt level, which follows
 the bit in cycle C + 3. A write of 1 to the bit in cycle C + 1 leaves it set
 (section 6). A core reset clears the bits, their enables and the stage

@@ -1080,9 +1080,11 @@ output register takes antenna n's mark with its sample, so the flag of
 antenna n is high in the cycle in which its clipped sample is on
 ``ant_data`` with ``ant_valid`` high. One register stage carries the four
 flags from the east band to the register file, where they set ``ERROR``
-bits 26 to 23. ``IRQ_ENABLE`` bits 29 to 26 enable them into ``irq``. Every
-new register has the core reset. Outputs, latency and re-prime time are
-those of release 1.1.
+bits 26 to 23. ``IRQ_ENABLE`` bits 29 to 26 enable them into ``irq``. The
+output flags, the stage, the bits and their enables have the core reset.
+The marks in the history have none, like the samples beside them, and reach
+the output register only with an output sample. Outputs, latency and
+re-prime time are those of release 1.1.
 
 19.2 Patched cone
 -----------------
