@@ -326,23 +326,45 @@ $(HANDOFF)/$(DESIGN)_constraint_check.rpt: $(CONSTRAINT_SLACKS) scripts/constrai
 # Scan enable at the clock gates
 # ----------------------------------------------------------------------------
 
-# A read, not a check, and not part of the release: both modes hold scan_en
-# constant, so this times its change at every clock gate's test enable
-# under the functional constraints with the case analysis lifted, at SS and
-# at FF, one session a corner.
-SCAN_ENABLE_DIR := $(HANDOFF)/scan_enable
-SCAN_ENABLE_CORNERS := SS FF
+# Both modes hold scan_en constant, so this times its change at every clock
+# gate's test enable under the functional constraints with the case analysis
+# lifted, at SS and at FF, one timing run a corner. Every gate must take the
+# change within one shift period less the margin, and hold must not be
+# negative. The margin is the rest of the 5,000 ps that the shift
+# constraints give the tester at every input, since the run counts only the
+# functional 452 ps. The database and parasitics default to those beside
+# CHECK_DEF, so the check follows the other own checks to another layout.
+SCAN_ENABLE_DIR       ?= $(CHECKS_DIR)/scan_enable
+SCAN_ENABLE_ODB       ?= $(basename $(CHECK_DEF)).odb
+SCAN_ENABLE_SPEF      ?= $(basename $(CHECK_DEF)).spef
+SCAN_ENABLE_CORNERS   := SS FF
+SCAN_ENABLE_PERIOD_PS := 10000
+SCAN_ENABLE_MARGIN_PS := 4548
 
-scan-enable-timing: $(SCAN_ENABLE_CORNERS:%=$(SCAN_ENABLE_DIR)/%.rpt)
-	@tail -q -n 1 $^
+SCAN_ENABLE_REPORTS = $(SCAN_ENABLE_CORNERS:%=$(SCAN_ENABLE_DIR)/%.rpt)
 
-$(SCAN_ENABLE_DIR)/%.rpt: $(HANDOFF_SOURCE)/6_final.gds $(SDC_ALL) scripts/scan_enable_timing.tcl
-	mkdir -p $(SCAN_ENABLE_DIR)
-	ODB_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.odb SPEF_FILE=$(CURDIR)/$(HANDOFF_SOURCE)/6_final.spef \
+.PHONY: $(SCAN_ENABLE_CORNERS:%=scan-enable-%) scan-enable-test
+
+scan-enable-timing: $(SCAN_ENABLE_CORNERS:%=scan-enable-%)
+	python3 scripts/scan_enable_check.py $(SCAN_ENABLE_REPORTS) \
+	  --period-ps $(SCAN_ENABLE_PERIOD_PS) --margin-ps $(SCAN_ENABLE_MARGIN_PS)
+
+# A stale report must not pass, so each run starts without one.
+$(SCAN_ENABLE_CORNERS:%=scan-enable-%): scan-enable-%:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@rm -f $(SCAN_ENABLE_DIR)/$*.rpt
+	@echo "scan enable timing: $* on $(SCAN_ENABLE_ODB)"
+	@ODB_FILE=$(abspath $(SCAN_ENABLE_ODB)) SPEF_FILE=$(abspath $(SCAN_ENABLE_SPEF)) \
 	  SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_func.sdc LIBS="$(call corner_libs,$*)" \
-	  GATE_CELLS='ICG*' TEST_ENABLE_PIN=SE REPORT_FILE=$(CURDIR)/$@ \
+	  GATE_CELLS='ICG*' TEST_ENABLE_PIN=SE REPORT_FILE=$(abspath $(SCAN_ENABLE_DIR))/$*.rpt \
 	  $(PNR_RUN) scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/$*.log 2>&1 \
-	  || { tail $(SCAN_ENABLE_DIR)/$*.log; exit 1; }
+	  || { tail -n 5 $(SCAN_ENABLE_DIR)/$*.log; echo "scan enable $*: FAIL, the timing run did not finish"; exit 1; }
+
+# The judge on a made-up report and spoiled copies of it, then on the
+# reports of the last scan-enable-timing, with its bound and a tighter one
+scan-enable-test:
+	SCAN_ENABLE_DIR=$(abspath $(SCAN_ENABLE_DIR)) SCAN_ENABLE_PERIOD_PS=$(SCAN_ENABLE_PERIOD_PS) \
+	  SCAN_ENABLE_MARGIN_PS=$(SCAN_ENABLE_MARGIN_PS) python3 -m unittest discover -s tests/scan_enable -v
 
 # ----------------------------------------------------------------------------
 # Gray-bus report
@@ -408,8 +430,9 @@ check-floorplan: $(RESULTS)/3_place.def
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $< --config flow/config.mk
 
 # The sign-off command, then the project's own checks of what it does not
-# measure, then the worst paths of its timing reports. Every part runs, and
-# any failure fails the target. The whole run takes about 36 GB at four jobs.
+# measure and the scan enable check, then the worst paths of its timing
+# reports. Every part runs, and any failure fails the target. The whole run
+# takes about 36 GB at four jobs.
 SIGNOFF_JOBS := 4
 
 # $(call signoff_all,folder,flags)
@@ -417,6 +440,7 @@ define signoff_all
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(1) $(2) || status=1; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) own-checks reset-test || status=1; \
+	$(MAKE) --no-print-directory scan-enable-timing || status=1; \
 	python3 scripts/worst_paths.py $(1)/timing/func/SS/setup.rpt > $(1)/worst_setup.txt || status=1; \
 	python3 scripts/worst_paths.py $(1)/timing/*/FF/hold.rpt > $(1)/worst_hold.txt || status=1; \
 	cat $(1)/worst_setup.txt $(1)/worst_hold.txt; \
@@ -432,6 +456,7 @@ define signoff_eco
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out $(1) $(2) || status=1; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) own-checks reset-test $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory scan-enable-timing $(ECO_CHECKS) || status=1; \
 	python3 scripts/worst_paths.py $(1)/timing/func/SS/setup.rpt > $(1)/worst_setup.txt || status=1; \
 	python3 scripts/worst_paths.py $(1)/timing/*/FF/hold.rpt > $(1)/worst_hold.txt || status=1; \
 	cat $(1)/worst_setup.txt $(1)/worst_hold.txt; \
@@ -635,6 +660,7 @@ make-names:
 	python3 scripts/make_names.py Makefile
 	python3 -m unittest discover -s tests/make_names -v
 	python3 -m unittest discover -s tests/power -v
+	python3 -m unittest discover -s tests/scan_enable -p "test_judge.py" -v
 
 ci: make-names
 	$(MAKE) --no-print-directory -j 4 gating-test

@@ -132,8 +132,11 @@ G7      low       A lane buffer's write port is written in every  Those ports an
 G8      low       A macro gate's enable is due a gate's delay     Not a change of the design: the gates' enable    sign-off timing of both modes at SS and FF,
                   earlier than the macro's enable pin was.        paths are timed as clock-gating checks at        worst paths in the run records
                                                                   every corner.
-G9      low       Nothing times ``scan_en`` to the gates' test    Each mode holds ``scan_en`` constant. The        integration notes, section 7; the read
-                  enables, and a late change can cut a pulse.     tester changes it a shift period before and      ``make scan-enable-timing`` on run 25's layout
-                                                                  after capture (section 14.1).                    (latest arrival 1,760 ps at SS, hold +117.6
-                                                                                                                   ps at FF); not simulated
+G9      low       Nothing times ``scan_en`` to the gates' test    Each mode holds ``scan_en`` constant. The        integration notes, section 7; the check
+                  enables, and a late change can cut a pulse.     tester changes it a shift period before and      ``make scan-enable-timing`` in
+                                                                  after capture (section 14.1).                    ``make signoff``: arrival plus setup
+                                                                                                                   requirement at most 5,452 ps (one 10 ns shift
+                                                                                                                   period less 4,548 ps) and hold not negative,
+                                                                                                                   at SS and FF (release 1.1: +3,757.9 ps at SS,
+                                                                                                                   hold +117.6 ps at FF); not simulated
 ======  ========  ==============================================  ===============================================  ==============================================

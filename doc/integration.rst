@@ -204,14 +204,32 @@ clock edge could cut a pulse of a whole group. The tester must therefore
 change ``scan_en`` at least one shift period before a capture edge and
 after it.
 
-``make scan-enable-timing`` times that change as a read, not a check: the
-functional constraints with the case analysis on ``scan_en`` lifted, its
-own input delays (452 ps late, 0 early), to the test enable of each of the
-167 clock gates. On run 25's layout the last gate sees ``scan_en`` 1,760
-ps after the core clock's edge at SS, which misses one 904 ps cycle by
-790 ps, and hold holds by 117.6 ps at FF (218.2 at SS). ``scan_en`` must
-therefore never change at the functional rate: against one shift period of
-10 ns the same path has some 8.3 ns to spare.
+``make scan-enable-timing`` checks that change, and ``make signoff`` runs
+it. It lifts the functional constraints' case analysis on ``scan_en`` and
+times its own input delays (452 ps late, 0 early) to the test enable of
+each of the 167 clock gates, at SS and at FF. A gate passes when the latest
+arrival plus its setup requirement is at most 5,452 ps after the core
+clock's edge, and when its hold slack is not negative. The setup
+requirement is the gate's library setup and the 27 ps setup uncertainty,
+less its clock insertion delay. The bound is one shift period of 10 ns less
+a margin of 4,548 ps, which leaves the tester and the top the same 5,000 ps
+after the clock's mean arrival that the ``shift`` constraints give every
+other input, of which the input delay above already counts 452 ps.
+
+The table gives the result on release 1.1's layout (run 26).
+
+======  ===============  ==============  ================  ===============
+Corner  Latest arrival   Arrival plus    Slack to the      Worst hold
+        (ps)             requirement     bound (ps)        slack (ps)
+                         (ps)
+======  ===============  ==============  ================  ===============
+SS      1,759.8          1,694.1         +3,757.9          +218.2
+FF      1,125.7          1,080.5         +4,371.5          +117.6
+======  ===============  ==============  ================  ===============
+
+The latest gate at both corners is the read-port gate of lane 0's buffer
+macro. At SS it misses one 904 ps core cycle by 790 ps, so ``scan_en`` must
+never change at the functional rate.
 
 8 Margins
 =========

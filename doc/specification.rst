@@ -753,11 +753,11 @@ Function, cycle timing and every register value stay as in release 1.0.
 
 The table gives each macro port's access duty and the power that a gate on
 the port saves. The duty is the share of cycles with the port's enable high
-over the whole workload of the power check (from the activity of run 13),
-which includes the set-up before the release, so it is the duty that the
-power figure sees. In sustained operation after the release the duties are
-higher (a history macro is read in 20 of 36 cycles), and the saving there is
-about 61 mW.
+over the whole workload run of the testbench (from the activity of run 13),
+which includes the set-up before the release. In sustained operation after
+the release the duties are higher (a history macro is read in 20 of 36
+cycles), and the saving there is about 61 mW. The power goal is judged in
+sustained operation only (section 14.4).
 
 ============  =====  ======  ===========  ==========  ===============  =====
 Macros        Count  Port    Clock        Duty        Saving (mW)      Gated
@@ -861,6 +861,40 @@ balances the registers behind each gate with the ungated ones, so that a
 gate's clock input arrives earlier by the gate and its branch. Skew and
 insertion delay are measured over every sink behind every gate, with the
 limits of section 14.
+
+14.4 Power window
+-----------------
+
+The power goal of at most 145 mW at TT holds for sustained operation, in
+which every carrier runs and ``ant_valid`` is high in 2 cycles of 9. The
+power check therefore averages the activity of the testbench's workload run
+over whole output periods only. That run spends its first 13,830 core
+cycles on resets and on the register and memory set-up, at low duties, and
+``ant_valid`` stays low for the 400 cycles of programmed latency after the
+release.
+
+The window starts at the first output after the release and ends with the
+last whole output period of 9 cycles before the run ends. Core cycle c
+starts with the rising edge of ``core_clk`` at 2 + 0.904c ns, cycle 0 being
+the first edge. The table gives the points of the workload run at 904 ps.
+
+============================================  ==========  ============
+Point                                         Core cycle  Time (ns)
+============================================  ==========  ============
+Releasing strobe sampled                      13,830      12,504.320
+First output and mark, window start           14,230      12,865.920
+Last whole output period ends, window end     23,509      21,254.136
+Run ends, at the falling edge                 23,514      21,259.108
+============================================  ==========  ============
+
+The window holds cycles 14,230 to 23,508, which are 1,031 output periods,
+and ``ant_valid`` is high in the first 2 cycles of each (2,062 valid
+cycles). Transitions at the window's start are left out and those at its
+end counted, so it holds exactly 9,279 rising edges of ``core_clk``.
+Nothing stops the block before the run ends, but the end of the run cuts
+the output period that starts in cycle 23,509. The window follows from the
+run's mark cycle and its end, so a change of the testbench's schedule, of
+the programmed latency or of the core period needs it derived again.
 
 
 15 Test

@@ -2,19 +2,13 @@
 # scan_enable_timing.tcl  -  timing of scan_en at the clock gates' test enables
 # ----------------------------------------------------------------------------
 #
-# Both modes hold scan_en constant, so neither times its change. This read
+# Both modes hold scan_en constant, so neither times its change. This run
 # takes the functional constraints, lifts their case analysis on scan_en,
 # and times scan_en's own input delays (452 ps late, 0 early, from the core
-# clock's mean arrival) to the test enable of every clock gate of the final
-# database: the change at the functional clock, far harder than the
-# tester's protocol of one shift period before and after a capture edge.
-# It writes, for each gate, the worst setup and hold slack in ps and the
-# latest arrival of scan_en at the pin, and ends with the count and the
-# worst of each. A gate whose test enable no path
-# from scan_en reaches is a fault of the read, and stops it.
-#
-# Environment: ODB_FILE, SPEF_FILE, SDC_FILE, LIBS, GATE_CELLS (glob of the
-# clock-gate masters), TEST_ENABLE_PIN, REPORT_FILE
+# clock's mean arrival) to the test enable of every clock gate. A gate whose
+# test enable no path from scan_en reaches stops the run, as does a layout
+# without gates. scripts/scan_enable_check.py judges the report against the
+# shift period.
 
 proc stop {message} {
   puts "scan enable timing: cannot run: $message"
@@ -31,6 +25,10 @@ foreach file [concat $::env(ODB_FILE) $::env(SPEF_FILE) $::env(SDC_FILE) $::env(
     stop "cannot read $file"
   }
 }
+
+# ============================================================================
+# Design and constraints
+# ============================================================================
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -54,35 +52,43 @@ if {[llength $gates] == 0} {
   stop "no instance of $::env(GATE_CELLS) in the database"
 }
 
-# The worst path's slack, or with "arrival" its data arrival, in ps
-proc worst_path {pin delay {what slack}} {
+# ============================================================================
+# Paths
+# ============================================================================
+
+proc worst_path {pin delay} {
   set paths [find_timing_paths -from [get_ports scan_en] -to $pin -path_delay $delay \
                -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return ""
-  }
-  set path [lindex $paths 0]
-  if {$what eq "arrival"} {
-    return [expr {[$path data_arrival_time] * 1e12}]
-  }
-  return [expr {[$path slack] * 1e12}]
+  return [lindex $paths 0]
 }
 
+proc ps {value} {
+  return [expr {$value * 1e12}]
+}
+
+# The capture edge is the clock edge that the required time counts from, so
+# arrival less required plus edge is what the gate needs after the launch.
 set report [open $::env(REPORT_FILE) w]
-puts $report "# gate  setup_ps  hold_ps  arrival_ps  (scan_en to $::env(TEST_ENABLE_PIN))"
+puts $report "# scan_en to $::env(TEST_ENABLE_PIN)"
+puts $report "# gate  setup_ps  hold_ps  arrival_ps  required_ps  edge_ps"
 set worst(setup) ""
 set worst(hold) ""
 set worst(arrival) ""
 foreach gate [lsort $gates] {
   set pin [get_pins "$gate/$::env(TEST_ENABLE_PIN)"]
-  set setup [worst_path $pin max]
-  set hold [worst_path $pin min]
-  set arrival [worst_path $pin max arrival]
-  if {$setup eq "" || $hold eq ""} {
+  set late [worst_path $pin max]
+  set early [worst_path $pin min]
+  if {$late eq "" || $early eq ""} {
     close $report
     stop "no timed path from scan_en to $gate/$::env(TEST_ENABLE_PIN)"
   }
-  puts $report [format "%s %.1f %.1f %.1f" $gate $setup $hold $arrival]
+  set setup [ps [$late slack]]
+  set hold [ps [$early slack]]
+  set arrival [ps [$late data_arrival_time]]
+  set required [ps [$late data_required_time]]
+  set edge [ps [$late target_clk_time]]
+  puts $report [format "%s %.1f %.1f %.1f %.1f %.1f" $gate $setup $hold $arrival $required $edge]
+
   foreach check {setup hold} {
     set value [set $check]
     if {$worst($check) eq "" || $value < $worst($check)} {
@@ -93,6 +99,7 @@ foreach gate [lsort $gates] {
     set worst(arrival) $arrival
   }
 }
+
 set summary [format "scan enable timing: %d gates, worst setup %.1f ps, worst hold %.1f ps, latest arrival %.1f ps" \
                [llength $gates] $worst(setup) $worst(hold) $worst(arrival)]
 puts $report "# $summary"

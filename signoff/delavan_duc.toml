@@ -102,8 +102,15 @@ reason = "bridge read data, held while the acknowledge is high and taken once hc
 # Power
 # ----------------------------------------------------------------------------
 
+# Sustained output only: the workload run's core cycles 14230 to 23508, the
+# 1,031 whole output periods of 9 cycles from the first output after the
+# release (strobe sampled in cycle 13830, latency 400) to the last period
+# that ends before the run stops at 21,259.108 ns. Cycle c starts at
+# 2 + 0.904c ns (Delavan-DUC specification, section 14.4).
 [power]
-mode = "func"
+mode    = "func"
+from_ns = 12865.920
+to_ns   = 21254.136
 
 # ----------------------------------------------------------------------------
 # Structure
@@ -118,7 +125,8 @@ reason = "the slave takes SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] 
 # Release 1.1 targets
 # ----------------------------------------------------------------------------
 
-# Sustained-workload power at TT, 9% below release 1.0's 159.2 mW
+# Sustained-workload power at TT over the window above, 9% below release
+# 1.0's 159.2 mW
 [[goal]]
 figure = "power_mw"
 max    = 145

@@ -105,8 +105,13 @@ reason = "bridge read data, held while the acknowledge is high and taken once hc
 # Power
 # ----------------------------------------------------------------------------
 
+# Sustained output only, as for release 1.1: the workload run's core cycles
+# 14230 to 23508, whose timing the patched bench leaves as it was
+# (Delavan-DUC specification, section 14.4)
 [power]
-mode = "func"
+mode    = "func"
+from_ns = 12865.920
+to_ns   = 21254.136
 
 # ----------------------------------------------------------------------------
 # Structure
