@@ -455,13 +455,20 @@ ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_DEF=$(ECO_RESULTS)/6_final.def CH
 define signoff_eco
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out $(1) $(2) || status=1; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) own-checks reset-test $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory scan-enable-timing $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	python3 scripts/worst_paths.py $(1)/timing/func/SS/setup.rpt > $(1)/worst_setup.txt || status=1; \
 	python3 scripts/worst_paths.py $(1)/timing/*/FF/hold.rpt > $(1)/worst_hold.txt || status=1; \
 	cat $(1)/worst_setup.txt $(1)/worst_hold.txt; \
 	exit $$status
 endef
+
+.PHONY: eco-own-checks
+
+eco-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) own-checks reset-test $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory scan-enable-timing $(ECO_CHECKS) || status=1; \
+	exit $$status
 
 # Release 1.1's final database, as make rebuilds it, against run 26's
 .PHONY: release-1.1-check
@@ -592,7 +599,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/final.tcl
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.gds
 	@test -f $@
 
-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
+# The final layout with the ECO's new cells marked
+$(ECO_REPORTS)/eco.png: $(ECO_RESULTS)/6_final.def flow/picture_eco.tcl
+	DEF_FILE=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@ CELLS_FILE=$(CURDIR)/$(ECO_REPORTS)/added_cells.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture_eco.tcl > $(ECO_REPORTS)/picture.log 2>&1 || { tail $(ECO_REPORTS)/picture.log; exit 1; }
+
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco.png
 
 # Files of the patched copy, for the makefiles that name them
 $(ECO_SRC)/%: $(ECO_DIR)/sources.sha

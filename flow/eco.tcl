@@ -861,6 +861,7 @@ report_eco_timing "repaired"
 set added 0
 set moved 0
 set resized 0
+set added_file [open $eco_dir/added_cells.txt w]
 foreach inst [$block getInsts] {
   if {[physical_only $inst]} {
     continue
@@ -868,6 +869,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_cells $name]} {
     incr added
+    puts $added_file "$name\t[[$inst getMaster] getName]"
     continue
   }
   lassign [dict get $start_cells $name] x y master
@@ -879,6 +881,8 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
+close $added_file
+
 set removed_file [open $eco_dir/removed_cells.txt w]
 foreach name [lsort $removed] {
   puts $removed_file "$name\t[lindex [dict get $start_cells $name] 2]"
