@@ -432,7 +432,9 @@ foreach flop $new_flops {
 }
 close $clock_file
 
-# The scan enable comes from the nearest net of its buffer tree.
+# The new flops of a unit take the scan enable through a buffer of their
+# own, fed from the nearest net of the scan-enable tree. The tree's leaves
+# are sized for their own flops, some by small inverters.
 set enable_nets [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^SDF} [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} {
@@ -449,22 +451,40 @@ foreach inst [$block getInsts] {
     dict set enable_nets [$net getName] [list $net [center $driver]]
   }
 }
+
+set enable_buffer BUFx4_ASAP7_75t_R
+set groups [dict create]
 foreach flop $new_flops {
+  dict lappend groups [unit_of [$flop getName]] $flop
+}
+set group_index 0
+dict for {unit flops} $groups {
+  set x [expr {int([tcl::mathop::+ {*}[lmap flop $flops {lindex [center $flop] 0}]] / [llength $flops])}]
+  set y [expr {int([tcl::mathop::+ {*}[lmap flop $flops {lindex [center $flop] 1}]] / [llength $flops])}]
   set best ""
   dict for {name entry} $enable_nets {
     lassign $entry net place
-    set reach [distance $place [center $flop]]
+    set reach [distance $place [list $x $y]]
     if {$best eq "" || $reach < [lindex $best 1]} {
       set best [list $net $reach]
     }
   }
-  if {$best eq ""} {
-    continue
+  set source [expr {$best eq "" ? $scan_enable : [lindex $best 0]}]
+  set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer] "eco_scan_enable_$group_index"]
+  set branch [odb::dbNet_create $block "eco_scan_enable_net_$group_index"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  foreach flop $flops {
+    set pin [$flop findITerm SE]
+    $pin disconnect
+    $pin connect $branch
   }
-  set pin [$flop findITerm SE]
-  $pin disconnect
-  $pin connect [lindex $best 0]
-  touch [lindex $best 0]
+  touch $source
+  touch $branch
+  incr group_index
 }
 
 # ============================================================================
@@ -786,7 +806,7 @@ proc release_unchanged {} {
 
 # A round repairs, places the new and resized cells, routes their nets and
 # extracts again. Setup is repaired with a margin, since the routes of the
-# round move it by some picoseconds, and rounds go on until both corners meet.
+# round move it by some picoseconds.
 set setup_margin 15
 
 proc repair_round {} {
@@ -797,7 +817,7 @@ proc repair_round {} {
   }
 
   hold_unchanged
-  repair_design -verbose
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin $::setup_margin -verbose
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -826,9 +846,11 @@ proc repair_round {} {
   extract_routes
 }
 
+# Rounds stop once setup keeps 10 ps, the flow's timing being some 5 ps
+# below sign-off's, and hold is met.
 proc timing_met {} {
   foreach corner {slow fast} {
-    if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
+    if {[worst_slack -max -scene $corner] < 10 || [worst_slack -min -scene $corner] < 0} {
       return 0
     }
   }

@@ -10,7 +10,7 @@ delavan_duc,exceptions,26
 delavan_duc,hold_slack_ns,0.005974
 delavan_duc,max_delays_ns,0.72
 delavan_duc,period_ns,0.904
-delavan_duc,power_mw,80.677
+delavan_duc,power_mw,111.764
 delavan_duc,setup_slack_ns,0.021829
 delavan_duc,synth_cells,69448
 delavan_duc,timed_endpoints,70714
