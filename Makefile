@@ -21,6 +21,7 @@ LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 SWEEP_DESIGN  := $(CURDIR)/eco/design.json
 SWEEP_NETLIST := $(CURDIR)/build/flow/results/asap7/$(DESIGN)/eco/6_final.v
 SWEEP_DIR     := $(CURDIR)/build/sweep_eco
+export SWEEP_DESIGN SWEEP_NETLIST SWEEP_DIR
 
 include tools/tools.mk
 include tools/resets.mk
