@@ -140,3 +140,68 @@ G9      low       Nothing times ``scan_en`` to the gates' test    Each mode hold
                                                                                                                    at SS and FF (release 1.1: +3,757.9 ps at SS,
                                                                                                                    hold +117.6 ps at FF); not simulated
 ======  ========  ==============================================  ===============================================  ==============================================
+
+5 Release 1.2 review
+====================
+
+The plan of release 1.2 (specification, section 19, and the interface
+document, section 4) was reviewed against the requirements, the
+specification and the plan, with the RTL patch, the ECO scripts and the
+results of run 27's try c, by a reviewer who had not written it. These
+cases were worked: a saturation in the cycle of a write of 1 to its bit and
+one cycle either side, in the first valid sample after a release, during
+``STOP`` and in a pair cut by it, during a core reset and around its end,
+the enable set after the bit and cleared while it is set, a read of
+``ERROR`` in the cycle the bit sets, scan shift through the new flops, room
+for the new cells at 56% utilization, hold of the new paths at FF, and the
+targets of section 19.3. The first six cases hold in the RTL: the flags
+travel with their samples, ``fire`` masks the unreset history marks, a
+write of 1 in cycle C + 1 leaves the bit set, and a read sees it from
+C + 2. The table gives each finding, including the cases that hold.
+
+======  ========  ==============================================  ===============================================  ==============================================
+Case    Severity  Failing case                                    Fix, or reason for none                          Covered by
+======  ========  ==============================================  ===============================================  ==============================================
+R12-1   none      A write of 1 in C - 1 to C + 2 around a         Holds. A write in C + 1 keeps the bit, in C + 2  bench ``test=registers`` (extended run):
+                  saturation.                                     it clears it, which a read in C + 2 already      writes swept across the cycle of a new
+                                                                  saw set.                                         saturation; a fault that lets the write win
+                                                                                                                   is caught (``tests/saturation/fault.sh``)
+R12-2   none      A saturation in the first sample after a        Holds. The history marks of the first output     bench ``test=registers``: each antenna alone
+                  release.                                        pair come from the restart window.               clipped, exactly its bit set
+R12-3   none      Saturation during ``STOP``, and ``STOP``        Holds. ``fire`` includes ``running``, so a cut   RTL reading only; no run stops the block
+                  within an output pair.                          pair sends one sample and its flag alone.        with clipping input (listed weakness)
+R12-4   none      A saturation during and around a core reset.    Holds. The output flags, the stage and the       bench ``test=registers``: a core reset with
+                                                                  bits share the core reset; ``fire`` stays low    every bit set clears ``ERROR`` and
+                                                                  until the next release.                          ``IRQ_ENABLE``; the reset test
+R12-5   low       The enable set after the bit, and cleared       Holds. ``IRQ_ENABLE`` bit 26 + n serves          bench ``test=registers``: ``irq`` rises with
+                  while it is set.                                ``ERROR`` bit 23 + n, an offset that the         bit 26 + n alone and falls on its clear
+                                                                  interface document states.
+R12-6   low       The interface document did not say which        The access cycle is defined as the cycle in      bench ``test=registers``: reads bisected
+                  cycle of a bridged access reads the bit set     which the core half samples the register,        against the first clipped output, writes
+                  from C + 2.                                     in which a write also acts.                      against the last
+R12-7   medium    Ten core chains gained an odd number of flops   The integration notes give release 1.2's chain   own scan-shift flush on the ECO's netlist
+                  and changed their end-to-end polarity, and the  lengths and polarity (section 7).                (16 core chains of 1,011 flops)
+                  integration notes gave release 1.1's lengths.
+R12-8   none      Room for the new cells at 56% utilization.      Holds. Local utilization rose from 63% to 74%    frozen and placement checks of the ECO
+                                                                  at the register file and from 28% to 39% at      configuration (run 28); no release 1.1 cell
+                                                                  the combiner; the largest move was 7.9 um        moved
+                                                                  (run 27, try c).
+R12-9   none      Hold of the new paths at FF.                    Holds. Every endpoint at a new flop meets by     sign-off hold at FF in both modes (run 28);
+                                                                  24.7 ps or more; the worst, +5.6 ps, is a        the design's worst is release 1.1's
+                                                                  release 1.1 path.                                ``staging_data`` path
+R12-10  high      The bench and the model were not patched, and   Model and bench patches in ``eco/``: every       sign-off bench of the ECO configuration, 12
+                  three runs failed on the patched RTL.           case run checks the bits against the model's     runs, and the gate-level runs (run 28)
+                                                                  flags, and the registers run is extended.
+R12-11  high      New flops were named unlike the layout's        The stage names new cells as the layout does     sign-off parasitics check of the ECO
+                  registers, so sign-off found no parasitics      (run 27, try d).                                 configuration (run 28)
+                  at their pins.
+R12-12  medium    The new cone read the core reset at the         Each read of a release 1.1 signal comes from     run 27 try d: ``reset_stage2`` drives
+                  synchronizer's output, slowing every reset      the nearest net of its buffer tree (run 27,      ``rebuffer5202`` alone, as in release 1.1;
+                  path by 129 ps.                                 try d).                                          sign-off timing (run 28)
+R12-13  low       Two inverters of release 1.1 and a new hold     The stage removes cells without loads again      run 27 try e: no cell output without a load,
+                  buffer were left without loads.                 after each repair round.                         as in release 1.1
+R12-14  low       The history marks have no reset, against the    Section 19.1 corrected: the marks, like the      four-state check on the patched RTL
+                  specification's text.                           samples beside them, have none.
+R12-15  none      The targets of section 19.3.                    Holds: 278 cells added, none moved, 843 nets     goals of the ECO configuration (run 28)
+                                                                  rerouted, longest chain 1,011 (run 28).
+======  ========  ==============================================  ===============================================  ==============================================

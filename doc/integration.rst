@@ -176,24 +176,30 @@ and need nothing from the top.
 ========
 
 The supply pins are the M9 straps, 1.6 um wide, in pairs of VDD and VSS
-1.0 um apart, every 21.6 um across the block. The sign-off's static analysis drew 159.2 mW from 0.7 V
-(about 230 mA) at TT on the testbench workload, with 2 mW for each SRAM,
-and found a worst drop of 1.29% on VDD and 1.27% on VSS with every M9 strap
-taken as a source. Of the 3% budget for each rail, 1.7% is left to the
-top's grid and bumps between the supply and the block's M9 pins.
+1.0 um apart, every 21.6 um across the block. Over the testbench
+workload's sustained operation (specification, section 14.4) the
+sign-off's static analysis drew 111.8 mW from 0.7 V (about 160 mA) at TT,
+with 2 mW for each SRAM, in release 1.1 (111.76 mW) and in release 1.2
+(111.84 mW, run 28). With every M9 strap taken as a source it found a
+worst drop of 1.22% on VDD and 1.33% on VSS in release 1.1, and 1.13% and
+1.33% in release 1.2. Of the 3% budget for each rail, 1.67% is left to
+the top's grid and bumps between the supply and the block's M9 pins.
+Release 1.0 drew 159.2 mW over the whole workload run, set-up included.
 
 7 Scan
 ======
 
 The block has 22 scan chains, which never mix clock domains: 16 on
 ``core_clk`` (``scan_in[15:0]``), two on ``hclk`` (``scan_in[17:16]``) and
-one on each lane clock (``scan_in[21:18]``). The core chains hold 1,007 to
-1,011 flops each, the hclk chains 61 each and the lane chains 26 each, so
-a full load takes 1,011 shift cycles, those of the longest chain. The
+one on each lane clock (``scan_in[21:18]``). The core chains hold 1,008 to
+1,011 flops each in release 1.1 and exactly 1,011 each in release 1.2
+(section 10), the hclk chains 61 each and the lane chains 26 each, so a
+full load takes 1,011 shift cycles, those of the longest chain. The
 block's own scan test shifts 1,267 cycles, since it adds 256 check bits to
-each load. The chains invert, since the scan flops give only QN, and each
-ends on a register with a synchronous reset, so every ``scan_out`` is known
-after reset. Shift runs at 100 MHz on every clock. The reset synchronizers
+each load. Every scan flop gives only QN, so a chain of an odd number of
+flops inverts from ``scan_in`` to ``scan_out`` and one of an even number
+does not. Each chain ends on a register with a synchronous reset, so every
+``scan_out`` is known after reset. Shift runs at 100 MHz on every clock. The reset synchronizers
 and the clock gates are not scanned.
 
 ``scan_en`` drives every scan flop and the test enable of every clock gate.
@@ -282,3 +288,64 @@ These figures rest on estimates or on partial checks.
   compared only through their effect on the port paths.
 
 The README lists what is open at each release.
+
+10 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with a sticky saturation flag for each antenna,
+made as an ECO on release 1.1's routed layout. Its ports, pins, outline,
+placement and clock tree are release 1.1's, with 22 flops added on the
+core clock tree, and its hand-off views come from the ECO's final layout
+(``build/flow/results/asap7/delavan_duc/eco``). Outputs, latency and
+re-prime time are unchanged.
+
+The table gives the register changes (interface document, section 4).
+Release 1.1 reads every new bit as zero.
+
+==============  ========  ====================================================
+Register        Bits      Release 1.2
+==============  ========  ====================================================
+``ERROR``       26:23     ``SATURATION[n]``: the combiner clipped antenna n's
+                          I or Q in a sample sent with ``ant_valid`` high;
+                          write 1 to clear
+``IRQ_ENABLE``  29:26     enables of ``ERROR`` bits 26 to 23, into ``irq``
+==============  ========  ====================================================
+
+A clipped sample on ``ant_data`` in core cycle C sets its bit at the end of
+cycle C + 1, and a register access from cycle C + 2 on reads it set.
+
+The 22 new flops fill the 16 core chains to 1,011 flops each. The table
+gives each core chain's length and end-to-end polarity in both releases,
+as the ECO's stage traced them. The hclk and lane chains are unchanged.
+
+=======  ===========  ===========  ===========  ===========
+Chain    Release 1.1  Release 1.2  Inverts in   Inverts in
+         flops        flops        1.1          1.2
+=======  ===========  ===========  ===========  ===========
+0        1,009        1,011        yes          yes
+1        1,010        1,011        no           yes
+2        1,009        1,011        yes          yes
+3        1,010        1,011        no           yes
+4        1,010        1,011        no           yes
+5        1,009        1,011        yes          yes
+6        1,010        1,011        no           yes
+7        1,010        1,011        no           yes
+8        1,009        1,011        yes          yes
+9        1,010        1,011        no           yes
+10       1,009        1,011        yes          yes
+11       1,010        1,011        no           yes
+12       1,010        1,011        no           yes
+13       1,010        1,011        no           yes
+14       1,011        1,011        yes          yes
+15       1,008        1,011        no           yes
+=======  ===========  ===========  ===========  ===========
+
+Test patterns of release 1.1 therefore do not serve release 1.2: the ten
+chains that changed polarity and every chain's contents differ.
+
+Release 1.2's sign-off of run 28 gives a worst setup slack of +21.8 ps at
+SS in ``func`` (release 1.1's path, untouched), +161.4 ps in ``shift``, and
+a worst hold slack of +5.6 ps at FF, 0.4 ps below release 1.1's on the
+same path. Its timing views and constraints come from its own layout, so
+a top that used release 1.1's must take them again.
+
