@@ -65,6 +65,12 @@ the 104 cases on the patched RTL and bench and on the ECO's final netlist,
 each with the synchronizer model off and on, in 40 minutes, with zero
 variation.
 
+The hand-off views of the ECO's layout were built with their checks in
+14 minutes (the ECO stage included): the abstract LEF check, the model
+comparison at SS, FF and TT, the constraint comparison of both modes at
+every corner and the Gray-bus report (48 of 48 rows within 720 and 200 ps)
+all passed. The views themselves are not committed.
+
 3 Against release 1.1
 =====================
 
@@ -97,7 +103,31 @@ through one of the rebuilt cones; the worst is now bit 11's crossing
 (``u_ahb.bridge_wdata[11]`` to ``u_registers.u_bridge.data[11]``, +161.4
 ps), which the ECO did not touch.
 
-4 Not run or not checked
+4 Release 1.1 rebuilt, and the new checks
+=========================================
+
+A clean clone of commit 6169660, which carries the ECO's flow, ran ``make
+gds`` on four threads in 665 s. Its final DEF and netlist equal run 26's
+files, whose checksums ``runs/r26_release.sha256`` holds::
+
+    build/flow/results/asap7/delavan_duc/base/6_final.def: OK
+    build/flow/results/asap7/delavan_duc/base/6_final.v: OK
+
+``make eco``, run again on the same inputs at commit f25cf63, rebuilt the
+ECO's final DEF and netlist of the second sign-off byte for byte (DEF
+``bd84bbdf...``, netlist ``06bc9fc7...``), so the stage repeats on four
+threads as the flow does. ``make release-1.1-check`` runs the comparison
+above; with one digit of the
+DEF's sum changed it reports ``6_final.def: FAILED`` and exits 1. The
+other checks that release 1.2 added were each seen to fail once: the
+frozen list of ``make eco`` on a configuration without its names (138
+missing), ``make eco-cases-check`` on a case file with one changed byte,
+and the scan-enable judge on spoiled reports and on too tight a bound
+(its tests, under ``make make-names``). ``tests/saturation/fault.sh``
+shows the extended bench run catching five one-line faults of the
+patched RTL.
+
+5 Not run or not checked
 ========================
 
 This is not a release run: ``make release``, which rebuilds both releases
