@@ -546,6 +546,17 @@ eco-cases-check: $(ECO_DIR)/sources.sha
 	done; \
 	[ $$status -eq 0 ] && echo "eco cases: $$(ls $(ECO_DIR)/cases | wc -l) cases as committed"
 
+# The SATURATION flags of the patched bench's runs whose cases clip, checked
+# in absolute core cycles against the interface document, and the same
+# monitor on faulty copies of the patched RTL, each of which it must fail
+.PHONY: saturation-timing saturation-timing-faults
+
+saturation-timing:
+	bash tests/saturation/timing.sh
+
+saturation-timing-faults:
+	bash tests/saturation/timing_fault.sh
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
@@ -680,7 +691,7 @@ ci: make-names
 	$(MAKE) --no-print-directory -j 4 gating-test
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory eco-sources eco-cases-check
+	$(MAKE) --no-print-directory eco-sources eco-cases-check saturation-timing
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function-eco
 	python3 tests/model/test_model.py
