@@ -165,7 +165,9 @@ Case    Severity  Failing case                                    Fix, or reason
 R12-1   none      A write of 1 in C - 1 to C + 2 around a         Holds. A write in C + 1 keeps the bit, in C + 2  bench ``test=registers`` (extended run):
                   saturation.                                     it clears it, which a read in C + 2 already      writes swept across the cycle of a new
                                                                   saw set.                                         saturation; a fault that lets the write win
-                                                                                                                   is caught (``tests/saturation/fault.sh``)
+                                                                                                                   is caught (``tests/saturation/fault.sh``);
+                                                                                                                   ``make saturation-timing`` checks each
+                                                                                                                   clear against the flags' core cycles
 R12-2   none      A saturation in the first sample after a        Holds. The history marks of the first output     bench ``test=registers``: each antenna alone
                   release.                                        pair come from the restart window.               clipped, exactly its bit set
 R12-3   none      Saturation during ``STOP``, and ``STOP``        Holds. ``fire`` includes ``running``, so a cut   RTL reading only; no run stops the block
@@ -178,7 +180,8 @@ R12-5   low       The enable set after the bit, and cleared       Holds. ``IRQ_E
                                                                   interface document states.
 R12-6   low       The interface document did not say which        The access cycle is defined as the cycle in      bench ``test=registers``: reads bisected
                   cycle of a bridged access reads the bit set     which the core half samples the register,        against the first clipped output, writes
-                  from C + 2.                                     in which a write also acts.                      against the last
+                  from C + 2.                                     in which a write also acts.                      against the last; ``make saturation-timing``
+                                                                                                                   checks every read in its access cycle
 R12-7   medium    Ten core chains gained an odd number of flops   The integration notes give release 1.2's chain   own scan-shift flush on the ECO's netlist
                   and changed their end-to-end polarity, and the  lengths and polarity (section 7).                (16 core chains of 1,011 flops)
                   integration notes gave release 1.1's lengths.
