@@ -557,6 +557,14 @@ saturation-timing:
 saturation-timing-faults:
 	bash tests/saturation/timing_fault.sh
 
+# The combiner's flags proved by k-induction over unconstrained inputs, STOP
+# included, and the same proof on faulty copies, each of which it must fail
+.PHONY: saturation-stop-proof
+
+saturation-stop-proof:
+	bash tests/saturation/stop_proof.sh
+	bash tests/saturation/stop_proof_fault.sh
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
@@ -691,7 +699,7 @@ ci: make-names
 	$(MAKE) --no-print-directory -j 4 gating-test
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory eco-sources eco-cases-check saturation-timing
+	$(MAKE) --no-print-directory eco-sources eco-cases-check saturation-timing saturation-stop-proof
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function-eco
 	python3 tests/model/test_model.py

@@ -170,8 +170,12 @@ R12-1   none      A write of 1 in C - 1 to C + 2 around a         Holds. A write
                                                                                                                    clear against the flags' core cycles
 R12-2   none      A saturation in the first sample after a        Holds. The history marks of the first output     bench ``test=registers``: each antenna alone
                   release.                                        pair come from the restart window.               clipped, exactly its bit set
-R12-3   none      Saturation during ``STOP``, and ``STOP``        Holds. ``fire`` includes ``running``, so a cut   RTL reading only; no run stops the block
-                  within an output pair.                          pair sends one sample and its flag alone.        with clipping input (listed weakness)
+R12-3   none      Saturation during ``STOP``, and ``STOP``        Holds. ``fire`` includes ``running``, so a cut   ``make saturation-stop-proof``: k-induction
+                  within an output pair.                          pair sends one sample and its flag alone.        over free inputs: no output or flag after a
+                                                                                                                   cycle with ``running`` low, a cut pair's
+                                                                                                                   first sample alone; flags only on clipped
+                                                                                                                   samples; four faults fail it. No bench run
+                                                                                                                   stops the block with clipping input
 R12-4   none      A saturation during and around a core reset.    Holds. The output flags, the stage and the       bench ``test=registers``: a core reset with
                                                                   bits share the core reset; ``fire`` stays low    every bit set clears ``ERROR`` and
                                                                   until the next release.                          ``IRQ_ENABLE``; the reset test
@@ -203,8 +207,12 @@ R12-12  medium    The new cone read the core reset at the         Each read of a
                   path by 129 ps.                                 try d).                                          sign-off timing (run 28)
 R12-13  low       Two inverters of release 1.1 and a new hold     The stage removes cells without loads again      run 27 try e: no cell output without a load,
                   buffer were left without loads.                 after each repair round.                         as in release 1.1
-R12-14  low       The history marks have no reset, against the    Section 19.1 corrected: the marks, like the      four-state check on the patched RTL
-                  specification's text.                           samples beside them, have none.
+R12-14  low       The history marks have no reset, against the    Section 19.1 corrected: the marks, like the      four-state check on the patched RTL; the
+                  specification's text. After a reset of fewer    samples beside them, have none. The core         proof's task ``power_up`` (4-cycle reset)
+                  than four cycles, an input out of the mixer's   reset's minimum of 23 cycles (section 2.2)       proves every flag property, and its
+                  window order could send a power-up entry with   covers the short case, which only an input       one-cycle case without the guard fails
+                  its flag in cycles 4 to 6 (found by the         order that the mixer never sends reaches.        (``tests/saturation/stop_proof_fault.sh``)
+                  flag proof).
 R12-15  none      The targets of section 19.3.                    Holds: 278 cells added, none moved, 843 nets     goals of the ECO configuration (run 28)
                                                                   rerouted, longest chain 1,011 (run 28).
 ======  ========  ==============================================  ===============================================  ==============================================
