@@ -482,7 +482,7 @@ release-1.1-check: $(RESULTS)/6_final.def
 # target.
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/3_place.def eco
 	status=0; \
-	$(MAKE) --no-print-directory release-1.1-check || status=1; \
+	$(MAKE) --no-print-directory release-1.1-check release-1.2-check || status=1; \
 	( $(call signoff_all,build/signoff/$(DESIGN)) ) || status=1; \
 	( $(call signoff_eco,build/signoff/$(DESIGN)_eco) ) || status=1; \
 	exit $$status
@@ -492,7 +492,7 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/3_place.def ec
 release: all
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
 	status=0; \
-	$(MAKE) --no-print-directory release-1.1-check || status=1; \
+	$(MAKE) --no-print-directory release-1.1-check release-1.2-check || status=1; \
 	( $(call signoff_all,build/signoff/release,--release) ) || status=1; \
 	( $(call signoff_eco,build/signoff/release_eco,--release) ) || status=1; \
 	exit $$status
@@ -626,6 +626,13 @@ $(ECO_REPORTS)/eco.png: $(ECO_RESULTS)/6_final.def flow/picture_eco.tcl
 	  openroad -no_splash -exit flow/picture_eco.tcl > $(ECO_REPORTS)/picture.log 2>&1 || { tail $(ECO_REPORTS)/picture.log; exit 1; }
 
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco.png
+
+# Release 1.2's final DEF and netlist, as the ECO stage rebuilds them,
+# against run 29's
+.PHONY: release-1.2-check
+
+release-1.2-check: $(ECO_RESULTS)/6_final.def
+	sha256sum --check runs/r29_release.sha256
 
 # Files of the patched copy, for the makefiles that name them
 $(ECO_SRC)/%: $(ECO_DIR)/sources.sha

@@ -8,11 +8,11 @@ Run table
 
 Each row is one run of the flow that decided something. Timing is at SS with
 5% OCV, from the flow's own report at the stage reached, except the sign-off
-runs 04, 07, 09, 10, 11, 13, 16, 23, 25, 26 and 28, whose figures are the
-sign-off command's (run 04's hold figure is the shift mode's worst, those of
+runs 04, 07, 09, 10, 11, 13, 16, 23, 25, 26, 28 and 29, whose figures are
+the sign-off command's (run 04's hold figure is the shift mode's worst, those of
 the later runs the worst of both modes at FF, and their DRC counts the
 deck's markers beyond a stock block's). Run 13 made release 1.0, run 26
-release 1.1.
+release 1.1 and run 29 release 1.2.
 
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
 Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells       Note
@@ -45,4 +45,5 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 26   10          sign-off   +21.8      0        +6.0     n/a         0    82,159      make release passes: release 1.1
 27   10          ECO        +13.1      0        +7.9     0           0    82,321      release 1.2 ECO, five tries
 28   10          sign-off   +21.8      0        +5.6     n/a         0    82,321      ECO's configuration: SIGNOFF PASS
+29   10          sign-off   +21.8      0        +5.6     n/a         0    82,321      make release passes: release 1.2
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
