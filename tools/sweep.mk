@@ -18,8 +18,7 @@ SWEEP_PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # Sources
 # ============================================================================
 
-# The design file names the RTL and the bench: release 1.2's names the
-# patched copies.
+# The design file names the RTL and the bench.
 SWEEP_DESIGN ?= $(SWEEP_ROOT)/design.json
 SWEEP_RTL    := $(addprefix $(SWEEP_ROOT)/,$(shell python3 -c "import json; \
                   print(' '.join(json.load(open('$(SWEEP_DESIGN)'))['files']))"))
