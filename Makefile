@@ -16,13 +16,6 @@ SIGNOFF_HOME = /opt/signoff
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 
-# The latency sweep of the hand-off runs on release 1.2's patched RTL and
-# bench and on the ECO's final netlist.
-SWEEP_DESIGN  := $(CURDIR)/eco/design.json
-SWEEP_NETLIST := $(CURDIR)/build/flow/results/asap7/$(DESIGN)/eco/6_final.v
-SWEEP_DIR     := $(CURDIR)/build/sweep_eco
-export SWEEP_DESIGN SWEEP_NETLIST SWEEP_DIR
-
 include tools/tools.mk
 include tools/resets.mk
 include tools/checks.mk
@@ -33,7 +26,7 @@ include tools/sweep.mk
 .PHONY: all synth synth-units floorplan place cts grt route gds handoff signoff release picture report-place \
         check-floorplan make-names gating-test scan-enable-timing ci ci-flow ci-early ci-equiv sweep clean FORCE
 
-all: gds eco handoff
+all: gds handoff
 
 # ============================================================================
 # Inputs
@@ -197,8 +190,7 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 # brings.
 HANDOFF ?= $(BUILD)/handoff
 
-# Release 1.2's views come from the ECO's layout.
-HANDOFF_SOURCE := $(BUILD)/results/asap7/$(DESIGN)/eco
+HANDOFF_SOURCE := $(RESULTS)
 MODEL_CORNERS := SS FF TT
 
 # A mode and corner pair, named MODE_CORNER
@@ -448,54 +440,16 @@ define signoff_all
 	exit $$status
 endef
 
-# Release 1.2's sign-off and own checks, on the ECO's layout and netlists
-ECO_CHECKS = CHECKS_DIR=build/checks_eco CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_SYNTH_NETLIST=$(ECO_SYNTH) \
-             CHECK_RTL="$(ECO_RTL_FILES)" RESETS_RTL=$(CURDIR)/$(ECO_SRC)/rtl RESETS_BUILD=$(CURDIR)/build/resets_eco
-
-# $(call signoff_eco,folder,flags)
-define signoff_eco
-	status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out $(1) $(2) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	python3 scripts/worst_paths.py $(1)/timing/func/SS/setup.rpt > $(1)/worst_setup.txt || status=1; \
-	python3 scripts/worst_paths.py $(1)/timing/*/FF/hold.rpt > $(1)/worst_hold.txt || status=1; \
-	cat $(1)/worst_setup.txt $(1)/worst_hold.txt; \
-	exit $$status
-endef
-
-.PHONY: eco-own-checks
-
-eco-own-checks:
-	status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) own-checks reset-test $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory scan-enable-timing $(ECO_CHECKS) || status=1; \
-	exit $$status
-
-# Release 1.1's final database, as make rebuilds it, against run 26's
-.PHONY: release-1.1-check
-
-release-1.1-check: $(RESULTS)/6_final.def
-	sha256sum --check runs/r26_release.sha256
-
-# Both releases, one whole sign-off at a time: release 1.1 as make rebuilds
-# it, then release 1.2's ECO. Every part runs, and any failure fails the
-# target.
-signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/3_place.def eco
-	status=0; \
-	$(MAKE) --no-print-directory release-1.1-check release-1.2-check || status=1; \
-	( $(call signoff_all,build/signoff/$(DESIGN)) ) || status=1; \
-	( $(call signoff_eco,build/signoff/$(DESIGN)_eco) ) || status=1; \
-	exit $$status
+# The final layout's sign-off and own checks. Every part runs, and any
+# failure fails the target.
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/3_place.def
+	$(call signoff_all,build/signoff/$(DESIGN))
 
 # The release bars leave nothing open, and the release starts from a clean
-# checkout with every view built. The views are release 1.2's.
+# checkout with every view built.
 release: all
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
-	status=0; \
-	$(MAKE) --no-print-directory release-1.1-check release-1.2-check || status=1; \
-	( $(call signoff_all,build/signoff/release,--release) ) || status=1; \
-	( $(call signoff_eco,build/signoff/release_eco,--release) ) || status=1; \
-	exit $$status
+	$(call signoff_all,build/signoff/release,--release)
 
 # ============================================================================
 # Latency sweep
@@ -509,53 +463,39 @@ release: all
 sweep: $(SWEEP_REPORT)
 
 # ============================================================================
-# Release 1.2: the saturation flags as an ECO on release 1.1's layout
+# Cases and saturation flags
 # ============================================================================
 
-# Release 1.1's RTL, bench and model stay as they are. The release 1.2
-# change is a set of patches, applied to a copy in the build folder, whose
-# sources eco/design.json names for the ECO's sign-off configuration.
-ECO_DIR     := build/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := $(wildcard eco/*.patch)
+# The committed cases against those that the reference model writes, each
+# case folder in full
+CASES_DIR := build/cases
 
-.PHONY: eco-sources
+.PHONY: cases-check
 
-eco-sources: $(ECO_DIR)/sources.sha
-
-$(ECO_DIR)/sources.sha: FORCE
-	@mkdir -p $(ECO_DIR)
-	@{ sha256sum $(ECO_PATCHES) rtl/*.sv tb/*.sv model/*.py | cut -c1-64; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
-	  rm -rf $(ECO_SRC).tmp && mkdir -p $(ECO_SRC).tmp && cp -r rtl tb model $(ECO_SRC).tmp/ && \
-	  for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC).tmp -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	  done && \
-	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).tmp $(ECO_SRC) && mv $@.new $@ && echo "eco-sources: patches applied"; fi
-
-# The committed cases against those that release 1.2's reference model
-# writes, each case folder in full
-.PHONY: eco-cases-check
-
-eco-cases-check: $(ECO_DIR)/sources.sha
-	rm -rf $(ECO_DIR)/cases
-	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_DIR)/cases > $(ECO_DIR)/cases.log
+cases-check:
+	rm -rf $(CASES_DIR)
+	mkdir -p $(CASES_DIR)
+	python3 model/gen_cases.py --out $(CASES_DIR)/cases > $(CASES_DIR)/cases.log
 	status=0; \
-	for case in $(ECO_DIR)/cases/*/; do \
+	for case in $(CASES_DIR)/cases/*/; do \
 	  diff -r $$case tests/cases/$$(basename $$case) > /dev/null || { echo "case $$(basename $$case) differs"; status=1; }; \
 	done; \
-	[ $$status -eq 0 ] && echo "eco cases: $$(ls $(ECO_DIR)/cases | wc -l) cases as committed"
+	[ $$status -eq 0 ] && echo "cases: $$(ls $(CASES_DIR)/cases | wc -l) cases as committed"
 
-# The SATURATION flags of the patched bench's runs whose cases clip, checked
-# in absolute core cycles against the interface document, and the same
-# monitor on faulty copies of the patched RTL, each of which it must fail
-.PHONY: saturation-timing saturation-timing-faults
+# The SATURATION flags of the bench's runs whose cases clip, checked in
+# absolute core cycles against the interface document, and the same monitor
+# on faulty copies of the RTL, each of which it must fail. The bench's own
+# checks of the flags fail on faulty copies too.
+.PHONY: saturation-timing saturation-timing-faults saturation-faults
 
 saturation-timing:
 	bash tests/saturation/timing.sh
 
 saturation-timing-faults:
 	bash tests/saturation/timing_fault.sh
+
+saturation-faults:
+	bash tests/saturation/fault.sh
 
 # The combiner's flags proved by k-induction over unconstrained inputs, STOP
 # included, and the same proof on faulty copies, each of which it must fail
@@ -564,82 +504,6 @@ saturation-timing-faults:
 saturation-stop-proof:
 	bash tests/saturation/stop_proof.sh
 	bash tests/saturation/stop_proof_fault.sh
-
-# ----------------------------------------------------------------------------
-# Synthesis of the patched RTL
-# ----------------------------------------------------------------------------
-
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_SYNTH    := $(ECO_DIR)/synth/$(DESIGN).v
-ECO_REPORTS  := $(ECO_DIR)/reports
-
-$(ECO_DIR)/synth.sha: $(ECO_DIR)/sources.sha FORCE
-	$(call digest,$(ECO_RTL_FILES) $(SDC_ALL) tools/synth.tcl, \
-	  $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(TOOL_VERSIONS))
-
-$(ECO_SYNTH): SYNTH_RTL = $(ECO_SRC)/rtl
-$(ECO_SYNTH): $(ECO_DIR)/synth.sha
-	$(call synthesize,$(DESIGN),$(addprefix $(CURDIR)/,$(ECO_RTL_FILES)),$(CURDIR)/$(SDC),$(CURDIR)/$(ECO_DIR)/synth,$(CURDIR)/$(ECO_REPORTS))
-
-# ----------------------------------------------------------------------------
-# Layout ECO
-# ----------------------------------------------------------------------------
-
-# The changed registers' cones of the patched netlist go into release 1.1's
-# routed database, and the stage writes what the flow's finish step reads.
-# The finish step then writes the final views and the GDS as it does for
-# release 1.1, in a flow variant of its own.
-ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
-ECO_PATCH   := $(ECO_DIR)/patch.tsv
-ORFS_ECO     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
-
-.PHONY: eco eco-patch
-
-eco-patch: $(ECO_PATCH)
-
-$(ECO_PATCH): $(ECO_SYNTH) $(RESULTS)/6_final.gds scripts/eco_patch.py
-	python3 scripts/eco_patch.py $(ECO_SYNTH) $(RESULTS)/6_final.v $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
-	  --output $@ | tee $(ECO_DIR)/patch.txt
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(RESULTS)/6_final.gds flow/eco.tcl flow/parasitics.tcl
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	ECO_START_ODB=$(CURDIR)/$(RESULTS)/6_final.odb ECO_START_SDC=$(CURDIR)/$(RESULTS)/6_final.sdc \
-	  ECO_PATCH=$(CURDIR)/$(ECO_PATCH) ECO_REPORT_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_ODB=$(CURDIR)/$@ \
-	  ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
-	grep -E "^ECO" $(ECO_DIR)/eco.log
-	python3 scripts/eco_frozen_list.py signoff/delavan_duc_eco.toml $(ECO_REPORTS)/removed_cells.txt $(ECO_PATCH)
-	@test -f $@
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/final.tcl
-	$(ORFS_ECO) do-6_report do-gds
-
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.gds
-	@test -f $@
-
-# The final layout with the ECO's new cells marked
-$(ECO_REPORTS)/eco.png: $(ECO_RESULTS)/6_final.def flow/picture_eco.tcl
-	DEF_FILE=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@ CELLS_FILE=$(CURDIR)/$(ECO_REPORTS)/added_cells.txt \
-	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture_eco.tcl > $(ECO_REPORTS)/picture.log 2>&1 || { tail $(ECO_REPORTS)/picture.log; exit 1; }
-
-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco.png
-
-# Release 1.2's final DEF and netlist, as the ECO stage rebuilds them,
-# against run 29's
-.PHONY: release-1.2-check
-
-release-1.2-check: $(ECO_RESULTS)/6_final.def
-	sha256sum --check runs/r29_release.sha256
-
-# Files of the patched copy, for the makefiles that name them
-$(ECO_SRC)/%: $(ECO_DIR)/sources.sha
-	@test -f $@
-
-$(CURDIR)/$(ECO_SRC)/%: $(ECO_DIR)/sources.sha
-	@test -f $@
 
 # ============================================================================
 # Continuous integration
@@ -706,9 +570,7 @@ ci: make-names
 	$(MAKE) --no-print-directory -j 4 gating-test
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory eco-sources eco-cases-check saturation-timing saturation-stop-proof
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function-eco
+	$(MAKE) --no-print-directory cases-check saturation-timing saturation-stop-proof
 	python3 tests/model/test_model.py
 	$(MAKE) --no-print-directory reset-test
 	$(MAKE) --no-print-directory place

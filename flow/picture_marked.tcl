@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture_eco.tcl  -  layout picture with the ECO's cells marked
+# picture_marked.tcl  -  layout picture with a list of cells marked
 # ----------------------------------------------------------------------------
 
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -19,7 +19,7 @@ while {[gets $list line] >= 0} {
 }
 close $list
 
-# Wires are left out, so that the new cells show against the placement.
+# Wires are left out, so that the listed cells show against the placement.
 proc save_picture {} {
   gui::fit
   foreach group {Nets/Signal Nets/Power Nets/Ground Nets/Clock} {

@@ -422,11 +422,17 @@ class DucModel:
         self.errors = []
         self.combiner_saturations = 0
         self.boundaries = []
+        self.saturation_flags = []
 
     def run(self, lanes, frames, trace=False):
-        """Release, then return (ant_mark, ant_data) for every output."""
+        """Release, then return (ant_mark, ant_data) for every output.
+
+        saturation_flags then holds, for every output, the antennas whose I
+        or Q the combiner clipped, antenna n in bit n.
+        """
         self.errors = []
         self.boundaries = []
+        self.saturation_flags = []
         deframers = [Deframer(n, self.errors) for n in range(LANES)]
         for carrier in self.carriers:
             carrier.release()
@@ -462,6 +468,7 @@ class DucModel:
 
             for k in range(OUTPUTS_PER_FRAME):
                 data = 0
+                flags = 0
                 for antenna in range(LANES):
                     first = produced[2 * antenna][k][0]
                     second = produced[2 * antenna + 1][k][0]
@@ -470,8 +477,10 @@ class DucModel:
                     i = combine(first[0], second[0])
                     q = combine(first[1], second[1])
                     self.combiner_saturations += (i != raw[0]) + (q != raw[1])
+                    flags |= int(i != raw[0] or q != raw[1]) << antenna
                     data |= join_iq(i, q) << (32 * antenna)
                 results.append((int(produced[0][k][1]), data))
+                self.saturation_flags.append(flags)
         return results
 
     def saturations(self):
@@ -504,19 +513,38 @@ def read_case(folder):
     return params, writes, lanes, expected
 
 
+def read_flags(folder):
+    path = Path(folder) / "saturation.hex"
+    return read_hex(path) if path.is_file() else None
+
+
 def format_output(mark, data):
     return f"{mark:01x}{data:032x}"
 
 
+def format_flags(flags):
+    return f"{flags:01x}"
+
+
 def replay(folder):
+    """Compare the case files with the model; return the differing lines
+    as (file, line) and the number of lines compared."""
     params, writes, lanes, expected = read_case(folder)
+    flags = read_flags(folder)
+    lines = max(params[1], len(flags) if flags else 0)
     model = DucModel(writes)
-    outputs = model.run(lanes, (params[1] + OUTPUTS_PER_FRAME - 1) // OUTPUTS_PER_FRAME)
+    outputs = model.run(lanes, (lines + OUTPUTS_PER_FRAME - 1) // OUTPUTS_PER_FRAME)
     outputs = outputs[:params[1]]
-    mismatches = [k for k, (got, want) in enumerate(zip(outputs, expected)) if got != want]
+    mismatches = [("expected.hex", k) for k, (got, want) in enumerate(zip(outputs, expected))
+                  if got != want]
     if len(expected) != params[1]:
-        mismatches.append(len(expected))
-    return mismatches, len(expected)
+        mismatches.append(("expected.hex", len(expected)))
+    if flags is not None:
+        mismatches += [("saturation.hex", k) for k, (got, want)
+                       in enumerate(zip(model.saturation_flags, flags)) if got != want]
+        if len(flags) < params[1]:
+            mismatches.append(("saturation.hex", len(flags)))
+    return mismatches, len(expected) + (len(flags) if flags else 0)
 
 
 def main(argv):
@@ -528,8 +556,9 @@ def main(argv):
         mismatches, lines = replay(folder)
         if mismatches:
             failed += 1
+            name, line = mismatches[0]
             print(f"FAIL {folder}: {len(mismatches)} of {lines} lines differ, "
-                  f"first at line {mismatches[0]}")
+                  f"first at line {line} of {name}")
         else:
             print(f"PASS {folder}: {lines} lines")
     print(f"{len(argv) - failed} passed, {failed} failed")

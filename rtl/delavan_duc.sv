@@ -531,6 +531,8 @@ module delavan_duc #(
     .scan_en            (scan_en)
   );
 
+  logic [3:0] ant_saturated;
+
   duc_combiner u_combiner (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
@@ -543,7 +545,8 @@ module delavan_duc #(
     .in_restart      (nco_restart),
     .ant_data        (ant_data),
     .ant_valid       (ant_valid),
-    .ant_mark        (ant_mark)
+    .ant_mark        (ant_mark),
+    .ant_saturated   (ant_saturated)
   );
 
   // --------------------------------------------------------------------------
@@ -628,6 +631,7 @@ module delavan_duc #(
     .err_strobe           (err_strobe),
     .err_latency          (err_latency),
     .err_drop             (err_drop),
+    .err_saturation       (ant_saturated),
     .irq_level            (irq_level),
     .prof_read_req        (prof_read_req),
     .prof_read_bank       (prof_read_bank),

@@ -16,7 +16,8 @@ module duc_combiner (
 
   output logic [127:0]     ant_data,
   output logic             ant_valid,
-  output logic             ant_mark
+  output logic             ant_mark,
+  output logic [3:0]       ant_saturated
 );
 
   localparam int LAST_ANTENNA = 3;
@@ -40,6 +41,12 @@ module duc_combiner (
       return 16'h8000;
     end
     return rounded[15:0];
+  endfunction
+
+  // True where sat16 clips: a value fits in 16 bits exactly when bits 18 to
+  // 15 all copy the sign
+  function automatic logic clips16(input logic signed [18:0] rounded);
+    return (rounded[18:15] != 4'b0000) && (rounded[18:15] != 4'b1111);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -86,9 +93,16 @@ module duc_combiner (
   logic [5:0][31:0] recent;
   logic [5:0]       recent_mark;
 
+  // Whether the I or the Q part of each sample was clipped, beside it
+  logic             sample_clipped;
+  logic [5:0]       recent_clipped;
+
+  assign sample_clipped = clips16(scaled_x) | clips16(scaled_y);
+
   always_ff @(posedge clk) begin
-    recent      <= {recent[4:0], sample};
-    recent_mark <= {recent_mark[4:0], scaled_valid & scaled_mark};
+    recent         <= {recent[4:0], sample};
+    recent_mark    <= {recent_mark[4:0], scaled_valid & scaled_mark};
+    recent_clipped <= {recent_clipped[4:0], sample_clipped};
   end
 
   // Outputs start with the window of carrier 0's restart element and stop
@@ -111,13 +125,16 @@ module duc_combiner (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ant_valid <= 1'b0;
-      ant_mark  <= 1'b0;
-      ant_data  <= '0;
+      ant_valid     <= 1'b0;
+      ant_mark      <= 1'b0;
+      ant_data      <= '0;
+      ant_saturated <= '0;
     end else begin
-      ant_valid <= fire;
-      ant_mark  <= fire & recent_mark[5];
-      ant_data  <= fire ? {sample, recent[1], recent[3], recent[5]} : '0;
+      ant_valid     <= fire;
+      ant_mark      <= fire & recent_mark[5];
+      ant_data      <= fire ? {sample, recent[1], recent[3], recent[5]} : '0;
+      // Antenna n's flag goes with its sample in bits 32n+31 to 32n
+      ant_saturated <= fire ? {sample_clipped, recent_clipped[1], recent_clipped[3], recent_clipped[5]} : '0;
     end
   end
 

@@ -37,6 +37,7 @@ module duc_registers (
   input  logic            err_strobe,
   input  logic            err_latency,
   input  logic            err_drop,
+  input  logic [3:0]      err_saturation,
   output logic            irq_level,
   output logic            prof_read_req,
   output logic            prof_read_bank,
@@ -152,6 +153,12 @@ module duc_registers (
   logic [22:0] error_events;
   logic [1:0]  status_events;
 
+  // SATURATION[n] in ERROR bit 23+n, enabled by IRQ_ENABLE bit 26+n. The
+  // combiner's flags take one stage on their way from the east band.
+  logic [3:0]  saturation_events;
+  logic [3:0]  saturation_bits;
+  logic [3:0]  saturation_enable;
+
   assign error_events = {err_drop, err_latency, err_strobe, err_control, err_overflow,
                          err_marker_place, err_marker_missing, err_lane_lost};
 
@@ -167,6 +174,9 @@ module duc_registers (
       error_enable   <= '0;
       status_enable  <= '0;
       irq_level      <= 1'b0;
+      saturation_events <= '0;
+      saturation_bits   <= '0;
+      saturation_enable <= '0;
       arm_request    <= 1'b0;
       stop_request   <= 1'b0;
       commit_request <= 1'b0;
@@ -183,12 +193,17 @@ module duc_registers (
       if (write_irq_enable) begin
         error_enable  <= reg_wdata[22:0];
         status_enable <= reg_wdata[25:24];
+        saturation_enable <= reg_wdata[29:26];
       end
 
       error_bits <= (error_bits & ~({23{write_error}} & reg_wdata[22:0])) | error_events;
       irq_status <= (irq_status & ~({2{write_irq_status}} & reg_wdata[1:0])) | status_events;
 
-      irq_level <= |{error_bits & error_enable, irq_status & status_enable};
+      saturation_events <= err_saturation;
+      saturation_bits   <= (saturation_bits & ~({4{write_error}} & reg_wdata[26:23])) | saturation_events;
+
+      irq_level <= |{error_bits & error_enable, saturation_bits & saturation_enable,
+                     irq_status & status_enable};
 
       // STOP wins over ARM in one write
       arm_request    <= write_control && reg_wdata[0] && !reg_wdata[1];
@@ -212,9 +227,9 @@ module duc_registers (
       OFFSET_STATUS:      reg_rdata = {24'd0, lane_ready, active_bank, commit_pending, armed, running};
       OFFSET_LATENCY:     reg_rdata = {16'd0, cfg_latency};
       OFFSET_MULTIFRAME:  reg_rdata = {19'd0, multiframe};
-      OFFSET_ERROR:       reg_rdata = {9'd0, error_bits};
+      OFFSET_ERROR:       reg_rdata = {5'd0, saturation_bits, error_bits};
       OFFSET_IRQ_STATUS:  reg_rdata = {30'd0, irq_status};
-      OFFSET_IRQ_ENABLE:  reg_rdata = {6'd0, status_enable, 1'b0, error_enable};
+      OFFSET_IRQ_ENABLE:  reg_rdata = {2'd0, saturation_enable, status_enable, 1'b0, error_enable};
       OFFSET_FILL:        reg_rdata = {1'b0, lane_fill[3], 1'b0, lane_fill[2], 1'b0, lane_fill[1], 1'b0, lane_fill[0]};
       OFFSET_REPRIME:     reg_rdata = {24'd0, reprime_max};
       OFFSET_FIXED_DELAY: reg_rdata = {16'd0, 16'(FIXED_DELAY)};

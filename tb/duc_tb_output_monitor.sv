@@ -16,6 +16,7 @@ module duc_tb_output_monitor (
 
   localparam int MAX_EXPECTED = 4096;
   localparam int MAX_FRAMES   = 16384;
+  localparam int MAX_FLAGS    = 65536;
   localparam int NO_LIMIT     = 32'h7fff_ffff;
 
   // --------------------------------------------------------------------------
@@ -31,6 +32,18 @@ module duc_tb_output_monitor (
     for (int i = 0; i < MAX_EXPECTED; i++) expected[i] = '0;
     $readmemh(path, expected);
     expected_count = count;
+  endtask
+
+  // Antennas clipped in each output, antenna n in bit n. Bit 4 marks an
+  // output that the file does not reach.
+  logic [4:0]   saturation [MAX_FLAGS];
+  int           saturation_count = 0;
+
+  task automatic load_saturation(input string path);
+    for (int i = 0; i < MAX_FLAGS; i++) saturation[i] = 5'h10;
+    $readmemh(path, saturation);
+    saturation_count = 0;
+    while (saturation_count < MAX_FLAGS && !saturation[saturation_count][4]) saturation_count++;
   endtask
 
   // --------------------------------------------------------------------------
@@ -54,6 +67,7 @@ module duc_tb_output_monitor (
   int     compare_until [4] = '{0, 0, 0, 0};
   int     zero_from     [4] = '{NO_LIMIT, NO_LIMIT, NO_LIMIT, NO_LIMIT};
   int     mark_until       = 0;
+  int     release_limit    = 0;
 
   // Results
   int     failures         = 0;
@@ -108,6 +122,7 @@ module duc_tb_output_monitor (
       zero_from[n]     = NO_LIMIT;
     end
     mark_until        = limit;
+    release_limit     = limit;
   endfunction
 
   function automatic void set_mark_table(input int limit);
@@ -117,6 +132,24 @@ module duc_tb_output_monitor (
   function automatic int index_at(input longint at_cycle);
     if (!comparing || at_cycle < first_cycle) return 0;
     return int'(((at_cycle - first_cycle) * 2) / 9);
+  endfunction
+
+  // Cycle of output i of the run, from its valid pattern, once the first
+  // nine cycles are seen
+  function automatic longint output_cycle(input int i);
+    int second;
+    second = 0;
+    for (int k = 1; k < 9; k++) if (pattern[k]) second = k;
+    return first_cycle + 9 * longint'(i / 2) + ((i % 2 == 1) ? second : 0);
+  endfunction
+
+  // First output of the run in cycle c or later
+  function automatic int output_from(input longint c);
+    int i;
+    if (c <= first_cycle) return 0;
+    i = int'(((c - first_cycle) / 9) * 2);
+    while (output_cycle(i) < c) i++;
+    return i;
   endfunction
 
   function automatic bit old_phase(input longint at_cycle);

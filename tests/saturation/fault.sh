@@ -8,13 +8,9 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${FAULT_BUILD:-$root/build/saturation_faults}
 threads=${FAULT_THREADS:-4}
-source=$root/build/eco/src
+source=$root
 
 cd "$root"
-if ! make --no-print-directory eco-sources > /dev/null; then
-  echo "FAIL make eco-sources"
-  exit 1
-fi
 
 # Each fault: its name, the file, the line as written, the faulty line, and
 # a line that the bench must print

@@ -8,7 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${STOP_PROOF_BUILD:-$root/build/saturation_stop_proof}
 threads=${STOP_PROOF_THREADS:-4}
-rtl_folder=${STOP_PROOF_RTL:-$root/build/eco/src/rtl}
+rtl_folder=${STOP_PROOF_RTL:-$root/rtl}
 tasks=${STOP_PROOF_TASKS:-stop power_up reach}
 proof=$root/tests/saturation/stop_proof
 
@@ -17,10 +17,6 @@ asserts_expected=18
 covers_expected=10
 
 cd "$root"
-if ! make --no-print-directory eco-sources > /dev/null; then
-  echo "FAIL make eco-sources"
-  exit 1
-fi
 
 for file in "$rtl_folder/duc_pkg.sv" "$rtl_folder/duc_combiner.sv" \
             "$proof/stop_proof.sv" "$proof/stop_proof.sby"; do

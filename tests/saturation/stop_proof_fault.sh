@@ -8,14 +8,10 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${STOP_PROOF_FAULT_BUILD:-$root/build/saturation_stop_proof_faults}
 threads=${STOP_PROOF_THREADS:-4}
-source=$root/build/eco/src
+source=$root
 proof=$root/tests/saturation/stop_proof.sh
 
 cd "$root"
-if ! make --no-print-directory eco-sources > /dev/null; then
-  echo "FAIL make eco-sources"
-  exit 1
-fi
 
 # ----------------------------------------------------------------------------
 # Faults

@@ -8,14 +8,10 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TIMING_BUILD:-$root/build/saturation_timing}
 threads=${TIMING_THREADS:-4}
-source=$root/build/eco/src
+source=$root
 rtl_folder=${TIMING_RTL:-$source/rtl}
 
 cd "$root"
-if ! make --no-print-directory eco-sources > /dev/null; then
-  echo "FAIL make eco-sources"
-  exit 1
-fi
 
 # Case of each bench run (top testbench, section 4)
 declare -A case_of=(

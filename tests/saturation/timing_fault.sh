@@ -8,14 +8,10 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TIMING_FAULT_BUILD:-$root/build/saturation_timing_faults}
 threads=${TIMING_THREADS:-4}
-source=$root/build/eco/src
+source=$root
 timing=$root/tests/saturation/timing.sh
 
 cd "$root"
-if ! make --no-print-directory eco-sources > /dev/null; then
-  echo "FAIL make eco-sources"
-  exit 1
-fi
 
 # ----------------------------------------------------------------------------
 # Faults
