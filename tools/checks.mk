@@ -26,7 +26,7 @@ SCAN_CHAINS   := 22
 CHECK_RTL ?= $(if $(RTL_FILES),$(RTL_FILES),$(shell python3 -c \
   "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
-OWN_CHECKS := clock-check gray-bus slvt-share floorplan-targets placed-cells fourstate scan-shift
+OWN_CHECKS := clock-check gray-bus slvt-share floorplan-targets placed-cells spare-cells fourstate scan-shift
 
 .PHONY: own-checks own-checks-test $(OWN_CHECKS) fourstate-rtl fourstate-netlists checks-force
 
@@ -123,6 +123,10 @@ floorplan-targets: $(RESULTS)/3_place.def
 
 placed-cells:
 	python3 scripts/check_size.py $(CHECK_DEF)
+
+# Counts, ties and reach of the spare cells against the spare-cell plan
+spare-cells:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_spares.py $(CHECK_DEF) --plan flow/spares.txt
 
 # ============================================================================
 # Simulations
