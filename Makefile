@@ -64,7 +64,8 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # The stages through placement read config.mk only up to its clock tree
 # section, so that settings of the later stages leave the placement standing.
 PLACE_CONFIG  := $(STAMPS)/config_place.mk
-FLOW_SCRIPTS  := $(PLACE_CONFIG) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl place_repair.tcl)
+FLOW_SCRIPTS  := $(PLACE_CONFIG) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
+                   spares.tcl spares.txt post_global_place.tcl place_repair.tcl)
 CTS_SCRIPTS   := flow/config.mk $(addprefix flow/,parasitics.tcl clock_report.tcl cts.tcl post_cts.tcl) $(TOOL_HOOKS)
 ROUTE_SCRIPTS := flow/route.tcl flow/route_eco.tcl
 
@@ -163,7 +164,7 @@ route: $(RESULTS)/5_route.def
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(REPORTS)/route.png
+gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(REPORTS)/route.png $(REPORTS)/spares.png
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final.tcl
 	$(ORFS) do-finish do-gds
@@ -419,6 +420,15 @@ $(REPORTS)/route.png: $(RESULTS)/6_final.def flow/picture.tcl
 	DEF_FILE=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/route_picture.log 2>&1 || { tail $(LOGS)/route_picture.log; exit 1; }
 
+# The final layout with every spare cell and its tie cell marked
+$(REPORTS)/spares.png: $(RESULTS)/6_final.def flow/picture_marked.tcl
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" && $$2 ~ /^spare_c/ {print $$2}' \
+	  $< > $(REPORTS)/spare_cells.txt
+	@test -s $(REPORTS)/spare_cells.txt || { echo "spares.png: $< holds no spare cell"; exit 1; }
+	DEF_FILE=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@ CELLS_FILE=$(CURDIR)/$(REPORTS)/spare_cells.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture_marked.tcl > $(LOGS)/spares_picture.log 2>&1 || { tail $(LOGS)/spares_picture.log; exit 1; }
+
 check-floorplan: $(RESULTS)/3_place.def
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $< --config flow/config.mk
 
@@ -565,6 +575,7 @@ make-names:
 	python3 -m unittest discover -s tests/make_names -v
 	python3 -m unittest discover -s tests/power -v
 	python3 -m unittest discover -s tests/scan_enable -p "test_judge.py" -v
+	python3 -m unittest discover -s tests/spares -v
 
 ci: make-names
 	$(MAKE) --no-print-directory -j 4 gating-test
@@ -577,6 +588,7 @@ ci: make-names
 	$(MAKE) --no-print-directory ci-flow
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --config flow/config.mk
 	FLOW_HOME=$(FLOW_HOME) python3 tests/floorplan/run_test.py $(RESULTS)/3_place.def --config flow/config.mk
+	$(MAKE) --no-print-directory spare-cells CHECK_DEF=$(RESULTS)/3_place.def
 	$(MAKE) --no-print-directory ci-equiv
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci-early

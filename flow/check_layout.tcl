@@ -33,6 +33,44 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set channel [open $report]
 set found [string trim [read $channel]]
 close $channel
+
+# Spare flops have their clock pin tied low on purpose. Those pins leave the
+# list, and so does a heading that listed nothing else.
+set block [ord::get_db_block]
+set spare_clocks 0
+set sections [list [list "" {} 0]]
+foreach line [split $found \n] {
+  if {[regexp {^\S} $line]} {
+    lappend sections [list $line {} 0]
+    continue
+  }
+  if {[regexp {^\s+(spare_c\d+_flop_\d+)/CLK$} $line -> flop]} {
+    set net [[[$block findInst $flop] findITerm CLK] getNet]
+    if {$net ne "NULL" && [string match spare_c*_tie_lo [$net getName]]} {
+      lset sections end 2 [expr {[lindex $sections end 2] + 1}]
+      incr spare_clocks
+      continue
+    }
+  }
+  lset sections end 1 [concat [lindex $sections end 1] [list $line]]
+}
+set kept {}
+foreach section $sections {
+  lassign $section heading items spares
+  if {$spares > 0 && [llength $items] == 0} {
+    continue
+  }
+  if {$heading ne ""} {
+    lappend kept $heading
+  }
+  lappend kept {*}$items
+}
+set found [join $kept \n]
+set channel [open $report w]
+puts $channel $found
+close $channel
+puts "check: $spare_clocks spare flop clock pins are tied low and left out"
+
 if {$found ne ""} {
   fault "constraints leave endpoints or clocks open, see $report"
   puts $found
@@ -44,7 +82,6 @@ if {$found ne ""} {
 # Macros
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set boxes {}
 foreach inst [$block getInsts] {

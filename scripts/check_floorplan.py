@@ -11,6 +11,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from spare_plan import is_spare
+
 # ============================================================================
 # Targets
 # ============================================================================
@@ -257,7 +259,8 @@ def check_settings(own, faults):
 
 
 def check_area(layout, masters, fill_cells, core, faults, figures):
-    cells = taps = macros = 0.0
+    cells = taps = macros = spares = 0.0
+    spare_count = 0
     for name, (master_name, place) in layout.components.items():
         master = masters.get(master_name)
         if master is None:
@@ -273,12 +276,18 @@ def check_area(layout, masters, fill_cells, core, faults, figures):
             macros += area
         elif master.kind == "CORE WELLTAP":
             taps += area
+        elif is_spare(name):
+            spares += area
+            spare_count += 1
         else:
             cells += area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = 100 * (cells + taps + macros) / core_area
+    utilization = 100 * (cells + spares + taps + macros) / core_area
     figures["utilization_pct"] = utilization
-    figures["areas_um2"] = f"cells {cells:.0f}, taps {taps:.0f}, macros {macros:.0f}, core {core_area:.0f}"
+    figures["areas_um2"] = (f"cells {cells:.0f}, spares {spares:.0f}, taps {taps:.0f}, macros {macros:.0f}, "
+                            f"core {core_area:.0f}")
+    figures["spares"] = (f"{spare_count} spare and tie cells, {spares:.0f} um2, utilization {utilization:.2f}% "
+                         f"with them and {100 * (cells + taps + macros) / core_area:.2f}% without")
     if abs(utilization - UTILIZATION_PCT) > UTILIZATION_SPREAD:
         faults.append(f"utilization is {utilization:.2f}%, outside {UTILIZATION_PCT:g} +/- {UTILIZATION_SPREAD:g}%")
 
@@ -493,6 +502,9 @@ def check_chains(layout, masters, faults, figures):
         if master is None or "CLK" not in master.pins or "GCLK" in master.pins:
             continue
         if not {"Q", "QN"} & master.pins.keys():
+            continue
+        # Spare flops stay out of the chains, with every input tied low.
+        if is_spare(component):
             continue
         if "SI" in master.pins and component not in chained:
             faults.append(f"scan flop {component} is in no chain")

@@ -36,6 +36,15 @@ def spoil(text, macro, pin):
     return text
 
 
+def add_flops(text, names):
+    """Place scan flops on no chain and no net beside the first placed cell."""
+    place = re.search(r"^\s*-\s+\S+\s+\S+\s+\+\s+PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    lines = "".join(f"    - {name} SDFHx1_ASAP7_75t_L + PLACED ( {place[1]} {place[2]} ) N ;\n" for name in names)
+    text = text.replace("\nEND COMPONENTS", "\n" + lines.rstrip("\n") + "\nEND COMPONENTS", 1)
+    return re.sub(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match[1]) + len(names)} ;", text,
+                  count=1, flags=re.M)
+
+
 def main():
     parser = argparse.ArgumentParser(description="The floorplan check must fail on a spoiled copy of a placed DEF.")
     parser.add_argument("def_file", type=Path, help="placed DEF of the flow")
@@ -47,7 +56,8 @@ def main():
     good_code, good_text = run_check(arguments.def_file, arguments.config)
     with tempfile.TemporaryDirectory() as folder:
         bad_file = Path(folder) / "spoiled.def"
-        bad_file.write_text(spoil(arguments.def_file.read_text(), arguments.macro, arguments.pin))
+        bad_file.write_text(add_flops(spoil(arguments.def_file.read_text(), arguments.macro, arguments.pin),
+                                      ["spoil_loose_flop", "spare_c99_flop_0"]))
         bad_code, bad_text = run_check(bad_file, arguments.config)
 
     turned = f"macro {arguments.macro} has orientation W"
@@ -57,6 +67,9 @@ def main():
         "spoiled input fails": bad_code == 1,
         "turned macro is reported": turned in bad_text and turned not in good_text,
         "moved pin is reported": moved in bad_text and moved not in good_text,
+        "loose scan flop is reported": "scan flop spoil_loose_flop is in no chain" in bad_text,
+        "spare flop is left out of the chains": "spare_c99_flop_0" not in bad_text,
+        "spares have their own line": re.search(r"^spares: \d+ spare and tie cells", good_text, re.M) is not None,
     }
     for name, passed in results.items():
         print(f"{'PASS' if passed else 'FAIL'} {name}")

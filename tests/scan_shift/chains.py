@@ -9,7 +9,9 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 from liberty import evaluate, read_cells  # noqa: E402
+from spare_plan import is_spare  # noqa: E402
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -198,6 +200,10 @@ def main():
     scan_flops = {name for name, (cell_name, _) in instances.items()
                   if cell_name in cells and scan_flop(cells[cell_name])}
 
+    # Spare flops join a chain only when a metal change takes them into use.
+    spares = {name for name in scan_flops if is_spare(name)}
+    scan_flops -= spares
+
     failed = 0
     placed = {}
     rows = []
@@ -222,11 +228,15 @@ def main():
 
     unchained = sorted(scan_flops - set(placed))
     shared = sorted(flop for flop, chains in placed.items() if len(chains) > 1)
+    chained_spares = sorted(spares & set(placed))
     print(f"chains: {len(scan_flops)} scan flops, {len(placed)} on the chains, "
-          f"{len(unchained)} on none, {len(shared)} on more than one")
+          f"{len(unchained)} on none, {len(shared)} on more than one, "
+          f"{len(spares)} spare flops left out")
     for flop in unchained[:5]:
         print(f"chains: on no chain: {flop}")
-    failed += bool(unchained) + bool(shared)
+    for flop in chained_spares[:5]:
+        print(f"chains: spare flop on a chain: {flop}")
+    failed += bool(unchained) + bool(shared) + bool(chained_spares)
 
     Path(args.table).parent.mkdir(parents=True, exist_ok=True)
     Path(args.table).write_text("".join(f"{length} {inverted}\n" for length, inverted in rows))
