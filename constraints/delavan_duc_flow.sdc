@@ -18,6 +18,18 @@ set ::skip_input_drivers 1
 source [file join [file dirname [file normalize [info script]]] delavan_duc_func.sdc]
 
 # ----------------------------------------------------------------------------
+# Input hold margin
+# ----------------------------------------------------------------------------
+
+# Repair gives every data input 10 ps more hold than the handed-off
+# constraints ask. In run 21 the flow read the frame strobe, AHB and scan
+# inputs' hold at FF about 5 ps better than the hand-off's constraint check,
+# which found five of them up to 1.9 ps short with ideal input edges. In
+# run 31 the flow read +6.8 ps at worst where the check found lane_data0[19]
+# 1.1 ps short in scan shift, so the lanes take the margin too.
+set input_hold_margin 10
+
+# ----------------------------------------------------------------------------
 # Lanes, west edge
 # ----------------------------------------------------------------------------
 
@@ -25,18 +37,8 @@ foreach lane {0 1 2 3} {
   set lane_inputs [get_ports "lane_data$lane lane_ctrl$lane"]
   set lane_outside [at_mean_arrival lane_clk$lane]
   set_input_delay {*}$lane_outside -max 3800 $lane_inputs
-  set_input_delay {*}$lane_outside -min    0 $lane_inputs
+  set_input_delay {*}$lane_outside -min -$input_hold_margin $lane_inputs
 }
-
-# ----------------------------------------------------------------------------
-# Input hold margin
-# ----------------------------------------------------------------------------
-
-# Repair gives the frame strobe, AHB and scan inputs 10 ps more hold than
-# the handed-off constraints ask. In run 21 the flow read their hold at FF
-# about 5 ps better than the hand-off's constraint check, which found five
-# of them up to 1.9 ps short with ideal input edges.
-set input_hold_margin 10
 
 set_input_delay {*}[at_mean_arrival core_clk] -min -$input_hold_margin [get_ports {frame_strobe scan_en}]
 set_input_delay {*}[at_mean_arrival hclk] -min -$input_hold_margin \
