@@ -901,7 +901,8 @@ the programmed latency or of the core period needs it derived again.
 =======
 
 Every register is in a scan chain, except the reset synchronizers, whose
-flops have asynchronous resets. Chains never mix clock domains, so no lockup
+flops have asynchronous resets, and the spare flops, which join a chain
+only when a metal change uses them (section 20.4). Chains never mix clock domains, so no lockup
 latch is needed. There are 16 chains on ``core_clk`` (``scan_in[15:0]``), 2 on
 ``hclk`` (``scan_in[17:16]``) and one on each lane clock (``scan_in[21:18]``
 for lanes 0 to 3). Scan flops are SDFH cells, which give QN, so chains
@@ -1005,6 +1006,12 @@ change of one MAC (3.8%) or a large change of the repair or gating counts
 is caught. Placed cells are the standard cells of the final layout without
 taps, fill and decap cells. Removing the output inverters is outside this
 plan.
+
+From release 1.3 on, the spare cells and their ties (section 20) stand on
+a line of their own. The size check holds the functional cells to the plan
+above and counts the spares and ties, which must be exactly the 1,071 of
+section 20.3. Release 1.1's goal of at most 85,000 placed cells counts
+both.
 
 17.2 Timing budget of the macro paths
 -------------------------------------
@@ -1186,3 +1193,153 @@ chain, so that no functional path gets a longer wire.
 Only the touched nets are routed again. Slew, load, setup and hold are then
 repaired with every cell and net of release 1.1 held, and the repaired nets
 routed again.
+
+20 Release 1.3 and spare cells
+==============================
+
+Release 1.3 is a full-layer revision of the block. Its RTL is release 1.2's,
+with the saturation flags in the sources (section 19.1), and its layout is
+built again from synthesis on the same floorplan and outline (section 13).
+It adds spare cells, so that the changes that follow can be made in the
+metal layers alone.
+
+20.1 Expected changes
+---------------------
+
+A metal-only change can only rewire cells that are already placed. The
+changes that this block can expect after tape-out are of release 1.2's kind:
+a status or control bit added to the register file, a flag or qualifier
+added in the context manager, the deframer or the combiner, or a hold or
+setup repair on one path. Release 1.2's cone (section 19.2) shows what a
+register or status change takes.
+
+The table splits release 1.2's cone by the register inputs that each gate
+feeds, from the ECO's patch of run 29.
+
+=============================================  =====  =====  ===============
+Part of release 1.2's cone                     Flops  Gates  Where
+=============================================  =====  =====  ===============
+Flags and history marks (``ant_saturated``,    10     23     combiner, east
+``recent_clipped``)                                          band
+Status, enable and event bits                  12     23     register file
+(``saturation_*``)
+Bridge read data bits 29 to 23 and             0      132    register file
+``irq_level``
+Shared by the bits and the read data           0      51     register file
+Whole cone                                     22     229
+=============================================  =====  =====  ===============
+
+Most of the gates are the register read multiplexer, whose bits a new
+register takes with it. A metal-only change that adds a read-back bit
+instead ORs it into the multiplexer's output with a gate or two, so the
+plan sizes the spares for a change of one to four register bits with their
+enables, or a flag in a datapath unit: about 6 flops and 30 gates in one
+unit.
+
+20.2 Cluster
+------------
+
+Spares come in clusters, each abutted in one row. Every cell is LVT, the
+flavor of the design's flops and most of its logic, so that a spare on a
+repaired path is no slower than the cell it replaces. A metal change cannot
+alter a cell's threshold. The kit has no multiplexer cell: a 2:1
+multiplexer is the cluster's AO22 with one of its inverters on the select.
+The table gives one cluster.
+
+==============  =======================  =====  ==========  ==============================
+Kind            Cell                     Count  Area (um2)  Use
+==============  =======================  =====  ==========  ==============================
+``flop``        SDFHx1 (scan flop)       2      0.729       a new register bit
+``nand2``       NAND2x1                  2      0.175       logic
+``nor2``        NOR2x1                   2      0.175       logic
+``aoi22``       AOI22x1                  1      0.146       logic, read multiplexer bit
+``oai22``       OAI22x1                  1      0.146       logic
+``ao22``        AO22x1                   1      0.131       2:1 multiplexer with an inverter
+``xor2``        XOR2x1                   1      0.175       compare, parity
+``inv``         INVx2                    2      0.117       polarity, multiplexer select
+``buf``         BUFx4                    1      0.102       a long or loaded net
+``delay``       HB2xp67                  1      0.073       hold repair
+``tiehi``       TIEHIx1                  1      0.044       a constant 1
+``tielo``       TIELOx1                  1      0.044       a constant 0
+Tie             TIELOx1                  1      0.044       ties the cluster's spare inputs
+Cluster                                  17     2.100
+==============  =======================  =====  ==========  ==============================
+
+Every input of every spare, the flops' clock, data, scan input and scan
+enable included, is tied low by the cluster's tie cell, and every output is
+left open. A spare flop is not a clock sink, so the tree builder leaves it
+alone, and it holds no state that any other cell sees. The tie net and the
+spare gates are marked so that no layout step sizes, buffers, moves or
+removes them. The spare flops are held in place the same way, without the
+marking that would stop the tree builder.
+
+20.3 Count and placement
+------------------------
+
+Clusters stand at the centres of a grid of 9 columns by 6 rows over the
+core, 23.9 um apart across and 23.8 um apart upright. In open rows any cell
+then lies within 24 um, in x plus y, of a cluster. A grid point inside a
+macro or its halo moves to the nearest free row that takes the whole
+cluster, so cells beside the macros lie further away. The register file,
+the context manager (which holds the deframers) and the combiner get three
+more clusters each, spread over their registers, because changes come there
+first. That makes 63 clusters: 1,008 spares and 63 tie cells.
+
+The spares are placed after global placement and scan stitching, before
+repair and the clock tree, by a script that finds each place by query of
+the rows, the macros and the cells already fixed. Legalization then moves
+the other cells around them. Repair, the tree, buffer removal and fill
+never use, move or remove a spare, and the own spare check holds the final
+layout to the plan: the count of every kind, no spare output connected, no
+spare input floating, and the largest distance, in x plus y between cell
+centres, from any standard cell to the nearest spare of each kind within
+32 um. In run 31, 19 grid points moved off macros, halos and taps by up to
+11.4 um, and the largest distance was 28.4 um (the TIELO spares, from an
+input buffer at the north-west corner).
+
+Within 32 um of the register file's clusters stand nine clusters (its
+own three, the context manager's three and three of the grid), and five
+around the combiner's, in run 31's placement. Those nine hold 18 flops and
+108 gates, and the five 10 flops and 60 gates. A change of release 1.2's
+size would find all of its 22 flops and its 46 gates outside the read
+multiplexer there, but only 108 of the 206 gates that it needs in the
+register file, about 60% of its 229 gates in all. The spares therefore
+carry a change of section 20.1's size in full, and release 1.2's except
+for its read multiplexer, which needs a full-layer revision.
+
+20.4 Metal-only changes
+-----------------------
+
+A metal-only change rewires spares on the signal layers M2 to M7 and the
+vias V1 to V6. Every base layer and every cell's own M1 stay as they are,
+and so does the power grid on M1, M6 and above. A spare is taken into use
+by cutting its inputs from the tie net and connecting them and its output
+to the change's nets.
+
+A spare flop takes its clock from the nearest leaf net of its own clock's
+tree, which adds one sink to that leaf, so the change must check the
+leaf's skew and slew again. It takes ``scan_en`` from the nearest net of
+that buffer tree, and goes into the scan chain that passes nearest: the
+chain's link between two neighbouring flops is cut and the spare put
+between them. That chain grows by one flop and by one inversion (the SDFH
+cell gives QN), so the tester's patterns of that chain are written again.
+A spare gate that a change uses feeds a scanned flop, so its faults are
+covered by the chains' patterns. Unused spares have no observable output,
+and their faults count as untestable; the scan coverage is given over the
+functional cells.
+
+20.5 Cost
+---------
+
+The spares' cost is small against the block, as the table shows. Leakage
+is the mean over the input states in the kit's LVT views.
+
+===============================  ======================================
+Figure                           Spares of release 1.3
+===============================  ======================================
+Cells                            1,008 spares and 63 tie cells
+Area                             132.3 um2, 0.43% of the core
+Leakage, TT                      0.63 uW
+Leakage, SS                      6.1 uW
+Switching                        none while unused (inputs tied)
+===============================  ======================================
