@@ -65,7 +65,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # section, so that settings of the later stages leave the placement standing.
 PLACE_CONFIG  := $(STAMPS)/config_place.mk
 FLOW_SCRIPTS  := $(PLACE_CONFIG) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
-                   spares.tcl spares.txt post_global_place.tcl place_repair.tcl)
+                   spares.tcl spares.txt port_buffers.tcl post_global_place.tcl place_repair.tcl)
 CTS_SCRIPTS   := flow/config.mk $(addprefix flow/,parasitics.tcl clock_report.tcl cts.tcl post_cts.tcl) $(TOOL_HOOKS)
 ROUTE_SCRIPTS := flow/route.tcl flow/route_eco.tcl
 

@@ -4,7 +4,7 @@
 
 # Detailed routing moves hold by some tens of ps against the global
 # routes, and run 07 ended 23.7 ps short at FF on two SRAM write-data pins.
-# The routes are extracted, and where hold misses, delay cells go in, only
+# The routes are extracted, and where hold is short, delay cells go in, only
 # the new and changed cells move, and their nets are routed again.
 
 set block [ord::get_db_block]
@@ -46,9 +46,14 @@ foreach inst [$block getInsts] {
 # repaired on the extracted routes first.
 repair_design -verbose
 
-if {$worst_hold < 0} {
+# This session reads hold at FF some ps better than sign-off, which times
+# one corner at a time: run 32 read +2.5 ps where sign-off found -0.9 ps on
+# an hclk path into a coefficient macro. Every end under the margin is
+# repaired up to it.
+set hold_margin 6
+if {$worst_hold < $hold_margin} {
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-  repair_timing -hold -hold_margin 3 -hold_missed_only -verbose
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
   set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 }
 
