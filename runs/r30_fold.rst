@@ -32,3 +32,20 @@ compare ``saturation.hex`` and the saturation case with the generator too.
 On the folded sources, ``make saturation-timing`` (SATURATION TIMING CHECK
 PASS) and ``make saturation-stop-proof`` (5 fault runs caught) pass, and
 the sign-off command's lock, design, bench and coverage checks pass.
+
+The folded RTL then went through the whole flow on four threads (``make
+gds``, 7 minutes), as the baseline of the spare cells that release 1.3
+adds. Synthesis gave 70,082 cells (release 1.2's patched RTL gave 70,063),
+and the flow's own timing on the extracted routes read the figures below.
+
+================================  ==============
+Figure (flow's report)            Run 30
+================================  ==============
+Setup WNS at SS                   +20.4 ps
+Hold WNS at FF after the route    +5.9 ps (two nets routed again)
+ECO
+Placed cells                      82,718
+Utilization after placement       56.25%
+================================  ==============
+
+No sign-off was run on this layout.
