@@ -63,3 +63,11 @@ define prove
 	cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; grep -E "Verdict|PASS|FAIL" equiv.log | tail -3; exit $$status
 endef
+
+# The paired proof counts its unpaired registers without naming them. They
+# must be exactly the plan's spare flops on the layout side and none on the
+# golden side, or a register that reaches no compare point would pass.
+# $(call unpaired,job_dir,plan)
+define unpaired
+	python3 $(TOOLS_DIR)/equiv_unpaired.py $(1) --plan $(2)
+endef
