@@ -536,7 +536,9 @@ ci-early: $(RESULTS)/3_3_place_gp.def
 # The stitched netlist after global placement against the RTL, in two
 # proofs: the synthesized netlist against the RTL, guided by the synthesis
 # stages, then the placed netlist against the synthesized one, register by
-# register. Both run with scan shift off and without the scan outputs.
+# register. Both run with scan shift off and without the scan outputs. The
+# second may leave only the spare flops unpaired, since they have no
+# counterpart in the synthesized netlist.
 EQUIV_DIR  := $(BUILD)/equiv
 EQUIV_LIBS  = $(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MACRO_LIBS)))
 
@@ -552,6 +554,7 @@ ci-equiv: $(RESULTS)/3_3_place_gp.odb
 	  $(PNR_RUN) flow/export_netlist.tcl > $(LOGS)/export_place_netlist.log 2>&1
 	$(call prove,$(EQUIV_DIR)/rtl,equiv_rtl.yaml,$(CLOCKS),$(EQUIV_LIBS))
 	$(call prove,$(EQUIV_DIR)/layout,equiv_layout.yaml,$(CLOCKS),$(EQUIV_LIBS))
+	$(call unpaired,$(EQUIV_DIR)/layout,flow/spares.txt)
 
 # The landing check. The function checks come first, then the placed design
 # is held to the floorplan targets, proved equal to the RTL, and its
@@ -576,6 +579,7 @@ make-names:
 	python3 -m unittest discover -s tests/power -v
 	python3 -m unittest discover -s tests/scan_enable -p "test_judge.py" -v
 	python3 -m unittest discover -s tests/spares -v
+	python3 -m unittest discover -s tests/equiv -v
 
 ci: make-names
 	$(MAKE) --no-print-directory -j 4 gating-test
