@@ -216,3 +216,65 @@ R12-14  low       The history marks have no reset, against the    Section 19.1 c
 R12-15  none      The targets of section 19.3.                    Holds: 278 cells added, none moved, 843 nets     goals of the ECO configuration (run 28)
                                                                   rerouted, longest chain 1,011 (run 28).
 ======  ========  ==============================================  ===============================================  ==============================================
+
+6 Spare-cell review
+===================
+
+The spare-cell plan of release 1.3 (specification, section 20) was
+reviewed against the requirements, the specification and the plan, by a
+reviewer who had not written it, on run 31's layout and the first sign-off
+reports of run 32. These cases were worked: a metal-only fix of a flop and
+three gates in the combiner's east band and another in the register file,
+a hold buffer on an FF-critical path into a coefficient macro, a
+multiplexer on the worst setup path of the second halfband at SS, the
+spares' ties under LVS and equivalence, spares beside macro halos and in
+the pin channels, spare flops and scan coverage, the spares' leakage in the
+power figure, and the tree builder and repair with the spares present. The
+table gives each finding, including the cases that hold.
+
+======  ========  ==============================================  ===============================================  ==============================================
+Case    Severity  Failing case                                    Fix, or reason for none                          Covered by
+======  ========  ==============================================  ===============================================  ==============================================
+R13-1   low       A flop and three gates at the combiner's        Holds for reach: every output register has a     own spare check's reach bound on the placed
+                  output registers. Section 20.4 let a spare      spare flop within 23.1 um and gates within       (CI) and final (``make signoff``) layouts; the
+                  flop take any nearest leaf, also one behind a   21.9 um. Section 20.4 now names an ungated leaf  review's distances on run 31
+                  halfband's clock gate, and a scan link that     or one behind the matching gate, and a buffer
+                  also carries a functional load.                 where the link has a functional load. The
+                                                                  combiner's clusters stay at its registers'
+                                                                  medians, inside the bound.
+R13-2   none      A status bit with its enable in the register    Holds: a spare flop within 9.3 um of every       own spare check's reach bound
+                  file.                                           register of the file, gates within 14.6 um.
+R13-3   none      A hold buffer into a coefficient macro at FF.   Holds: the nearest spare delay cell is 10.4 um   sign-off hold at FF in both modes; own spare
+                                                                  from the worst pin, and its 22 to 36 ps at FF    check's reach bound
+                                                                  leave the path's 3,291 ps of setup at SS.
+R13-4   medium    A multiplexer on the worst setup path of the    Not carried. The path has 20 ps at SS, less      the review's timing of run 31's path against
+                  second halfband at SS: the spare AO22 alone     than the spare's own delay. Section 20.3 now     the AO22's Liberty delays; listed as a limit
+                  takes 27 to 44 ps. Section 20.2 said a spare    gives the 60 ps that a spare on a setup path     of the plan, no test
+                  is no slower than the cell it replaces.         needs, and the claim is gone. SLVT spares were
+                                                                  not added: the detour alone takes some 15 ps,
+                                                                  so no spare fits a path that tight.
+R13-5   low       The layout's equivalence proof left the 126     ``make ci-equiv`` now fails unless the           ``make ci-equiv`` in CI, and its unit test on
+                  spare flops unpaired and still passed, so any   unpaired registers are exactly the placed        reports with one register too many, a spare
+                  other unpaired register would pass too.         netlist's spare flops.                           missing and one unpaired on the golden side
+R13-6   low       29 of the 54 grid clusters abut a macro halo,   Kept: the pin channels are where hold repairs    hand-off constraint check in scan shift at
+                  many in the SRAM pin channels, four in the      need the spare delay cells (R13-3), and the      FF (``make handoff``), which run 31 failed by
+                  lane buffers' channels.                         lane input's hold chain lies 7 um from the       1.1 ps before the lanes took the flow's 10 ps
+                                                                  nearest cluster, with local density 10.8% to     input hold margin
+                                                                  11.0%.
+R13-7   low       Section 20.4 said every used spare gate feeds   Reworded: gates in front of an SRAM input stay   own scan-shift check, which leaves the tied
+                  a scanned flop, that only one chain's patterns  untested, patterns are generated again for the   spare flops out, counts them, and fails if one
+                  change, and not that a chain can grow past      whole block, and the longest chain can grow.     sits on a chain
+                  the longest.
+R13-8   low       The leakage of section 20.5 counted each        Section 20.5 now gives 1.3 uW at TT and 12.7 uW  sign-off power figure of the release run, which
+                  state's supply pins half (0.63 uW at TT).       at SS for the tied state, with three inverters.  includes every spare
+R13-9   none      Repair, the tree and fill with the spares       Holds: every spare keeps master and place from   own spare check on the final layout; clock
+                  present.                                        global placement to the final layout, no tie     check (skew within 80 ps); the stage dump of
+                                                                  net is buffered and no spare flop is a clock     run 31
+                                                                  sink. core_clk skew rose from 62.6 to 71.5 ps
+                                                                  at SS over run 30, in a full new placement.
+R13-10  low       Section 20 put the power grid on M1, M6 and     Corrected: rails on M1 and M2, straps on M5 to   the specification; the per-kind count of the
+                  above, counted clusters without a rule, put     M9, clusters counted within 32 um of the unit's  own spare check
+                  the flags in the east band, and counted gates   own cluster mean, the flags placed beside the
+                  without their kinds: two inverters a cluster    register file, and a third inverter in each
+                  run out first, since the flops give only QN.    cluster.
+======  ========  ==============================================  ===============================================  ==============================================

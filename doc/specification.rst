@@ -1217,10 +1217,10 @@ The table splits release 1.2's cone by the register inputs that each gate
 feeds, from the ECO's patch of run 29.
 
 =============================================  =====  =====  ===============
-Part of release 1.2's cone                     Flops  Gates  Where
+Part of release 1.2's cone                     Flops  Gates  Unit
 =============================================  =====  =====  ===============
-Flags and history marks (``ant_saturated``,    10     23     combiner, east
-``recent_clipped``)                                          band
+Flags and history marks (``ant_saturated``,    10     23     combiner
+``recent_clipped``)
 Status, enable and event bits                  12     23     register file
 (``saturation_*``)
 Bridge read data bits 29 to 23 and             0      132    register file
@@ -1228,6 +1228,10 @@ Bridge read data bits 29 to 23 and             0      132    register file
 Shared by the bits and the read data           0      51     register file
 Whole cone                                     22     229
 =============================================  =====  =====  ===============
+
+A placement from synthesis puts a register where its loads are, so the
+four ``ant_saturated`` flags, which feed the register file, stand beside it
+in run 31 and not in the east band.
 
 Most of the gates are the register read multiplexer, whose bits a new
 register takes with it. A metal-only change that adds a read-back bit
@@ -1240,11 +1244,12 @@ unit.
 ------------
 
 Spares come in clusters, each abutted in one row. Every cell is LVT, the
-flavor of the design's flops and most of its logic, so that a spare on a
-repaired path is no slower than the cell it replaces. A metal change cannot
-alter a cell's threshold. The kit has no multiplexer cell: a 2:1
-multiplexer is the cluster's AO22 with one of its inverters on the select.
-The table gives one cluster.
+flavor of the design's flops and of most cells off the critical paths, and
+a metal change cannot alter a cell's threshold. The kit has no multiplexer
+cell: a 2:1 multiplexer is the cluster's AO22 with one of its inverters on
+the select. The scan flops give only QN, and most small cones need an
+inversion or two, so a cluster holds three inverters. The table gives one
+cluster.
 
 ==============  =======================  =====  ==========  ==============================
 Kind            Cell                     Count  Area (um2)  Use
@@ -1256,13 +1261,13 @@ Kind            Cell                     Count  Area (um2)  Use
 ``oai22``       OAI22x1                  1      0.146       logic
 ``ao22``        AO22x1                   1      0.131       2:1 multiplexer with an inverter
 ``xor2``        XOR2x1                   1      0.175       compare, parity
-``inv``         INVx2                    2      0.117       polarity, multiplexer select
+``inv``         INVx2                    3      0.175       polarity, multiplexer select
 ``buf``         BUFx4                    1      0.102       a long or loaded net
 ``delay``       HB2xp67                  1      0.073       hold repair
 ``tiehi``       TIEHIx1                  1      0.044       a constant 1
 ``tielo``       TIELOx1                  1      0.044       a constant 0
 Tie             TIELOx1                  1      0.044       ties the cluster's spare inputs
-Cluster                                  17     2.100
+Cluster                                  18     2.158
 ==============  =======================  =====  ==========  ==============================
 
 Every input of every spare, the flops' clock, data, scan input and scan
@@ -1283,7 +1288,7 @@ macro or its halo moves to the nearest free row that takes the whole
 cluster, so cells beside the macros lie further away. The register file,
 the context manager (which holds the deframers) and the combiner get three
 more clusters each, spread over their registers, because changes come there
-first. That makes 63 clusters: 1,008 spares and 63 tie cells.
+first. That makes 63 clusters: 1,071 spares and 63 tie cells.
 
 The spares are placed after global placement and scan stitching, before
 repair and the clock tree, by a script that finds each place by query of
@@ -1297,49 +1302,69 @@ centres, from any standard cell to the nearest spare of each kind within
 11.4 um, and the largest distance was 28.4 um (the TIELO spares, from an
 input buffer at the north-west corner).
 
-Within 32 um of the register file's clusters stand nine clusters (its
-own three, the context manager's three and three of the grid), and five
-around the combiner's, in run 31's placement. Those nine hold 18 flops and
-108 gates, and the five 10 flops and 60 gates. A change of release 1.2's
-size would find all of its 22 flops and its 46 gates outside the read
-multiplexer there, but only 108 of the 206 gates that it needs in the
-register file, about 60% of its 229 gates in all. The spares therefore
-carry a change of section 20.1's size in full, and release 1.2's except
-for its read multiplexer, which needs a full-layer revision.
+The spare flops have no counterpart in the synthesized netlist. The
+register-by-register equivalence proof of the placed netlist therefore
+leaves them unpaired, and it fails unless the unpaired registers of the
+placed side are exactly the plan's spare flops (2 in each of the 63
+clusters, 126 in all) and none of the synthesized side is left unpaired.
+
+Counting the clusters whose centres lie within 32 um, in x plus y, of the
+mean of a unit's own three, nine serve the register file (its own three,
+the context manager's three and three of the grid) and five the combiner,
+in run 31's placement. The nine hold 18 flops and 117 gates, and the five
+10 flops and 65 gates. A change of release 1.2's size would find all of
+its 22 flops and the 46 gates outside its read multiplexer there, but only
+117 of the 206 gates that it needs in the register file. Release 1.2's
+cones map to the kit's whole cell range (AND5, OA332 and the like), so on
+spares a cone takes more cells than it did there. The spares therefore
+carry a change of section 20.1's size in full, and release 1.2's flags
+without their read multiplexer, which needs a full-layer revision.
+
+A spare is slower on a path than a cell placed for it, by its own delay
+and by the detour to its cluster, up to twice the bound. The AO22 of a
+spare multiplexer takes 27 to 44 ps at SS and 40 um of detour some 15 ps
+more, so a spare can go on a setup path only with about 60 ps of slack.
+The worst paths of the halfbands have about 20 ps, so a change there
+needs a full-layer revision.
 
 20.4 Metal-only changes
 -----------------------
 
 A metal-only change rewires spares on the signal layers M2 to M7 and the
-vias V1 to V6. Every base layer and every cell's own M1 stay as they are,
-and so does the power grid on M1, M6 and above. A spare is taken into use
-by cutting its inputs from the tie net and connecting them and its output
-to the change's nets.
+vias V1 to V6. It keeps every base layer, each cell's own M1 and every
+shape of the power grid: the rails on M1 and M2 and the straps on M5 to
+M9. A spare is taken into use by cutting its inputs from the tie net and
+connecting them and its output to the change's nets.
 
 A spare flop takes its clock from the nearest leaf net of its own clock's
-tree, which adds one sink to that leaf, so the change must check the
-leaf's skew and slew again. It takes ``scan_en`` from the nearest net of
-that buffer tree, and goes into the scan chain that passes nearest: the
-chain's link between two neighbouring flops is cut and the spare put
-between them. That chain grows by one flop and by one inversion (the SDFH
-cell gives QN), so the tester's patterns of that chain are written again.
-A spare gate that a change uses feeds a scanned flop, so its faults are
-covered by the chains' patterns. Unused spares have no observable output,
-and their faults count as untestable; the scan coverage is given over the
+tree that no clock gate switches, or from a leaf behind the gate whose
+enable the new register shares. That adds one sink to the leaf, so the
+change must check the leaf's skew and slew again. It takes ``scan_en``
+from the nearest net of that buffer tree, and goes into the scan chain that
+passes nearest: the chain's link between two neighbouring flops is cut and
+the spare put between them, with a buffer of the cluster where the link
+also carries a functional load. That chain grows by one flop and by one
+inversion (the SDFH cell gives QN), so the longest chain can exceed
+release 1.3's, and the tester's patterns are generated again for the whole
+block. A used spare gate is tested by those patterns where its cone ends at
+a scanned flop. A gate in front of an SRAM input is not, because no scan
+path bypasses the macros. Unused spares have no observable output, so
+their faults count as untestable, and scan coverage is given over the
 functional cells.
 
 20.5 Cost
 ---------
 
 The spares' cost is small against the block, as the table shows. Leakage
-is the mean over the input states in the kit's LVT views.
+is the sum over a cluster's cells in the kit's LVT views, with every input
+low, summed over both supply pins.
 
 ===============================  ======================================
 Figure                           Spares of release 1.3
 ===============================  ======================================
-Cells                            1,008 spares and 63 tie cells
-Area                             132.3 um2, 0.43% of the core
-Leakage, TT                      0.63 uW
-Leakage, SS                      6.1 uW
+Cells                            1,071 spares and 63 tie cells
+Area                             135.9 um2, 0.44% of the core
+Leakage, TT                      1.3 uW
+Leakage, SS                      12.7 uW
 Switching                        none while unused (inputs tied)
 ===============================  ======================================
