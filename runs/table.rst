@@ -12,7 +12,8 @@ runs 04, 07, 09, 10, 11, 13, 16, 23, 25, 26, 28 and 29, whose figures are
 the sign-off command's (run 04's hold figure is the shift mode's worst, those of
 the later runs the worst of both modes at FF, and their DRC counts the
 deck's markers beyond a stock block's). Run 13 made release 1.0, run 26
-release 1.1 and run 29 release 1.2.
+release 1.1 and run 29 release 1.2. From run 31 on, the cells include the
+spare cells and their ties.
 
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
 Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells       Note
@@ -46,4 +47,7 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 27   10          ECO        +13.1      0        +7.9     0           0    82,321      release 1.2 ECO, five tries
 28   10          sign-off   +21.8      0        +5.6     n/a         0    82,321      ECO's configuration: SIGNOFF PASS
 29   10          sign-off   +21.8      0        +5.6     n/a         0    82,321      make release passes: release 1.2
+30   10          final      +20.4      0        +5.9     1           0    82,718      folded RTL, no spares
+31   10          final      +11.8      0        +6.8     0           0    84,043      63 spare clusters; lane hold miss
+32   10          final      +11.7      0        +2.5     2           0    84,097      lane margin; sign-off: port buffer, hold
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
