@@ -43,8 +43,9 @@ foreach inst [$block getInsts] {
 
 # Routed wires also slow some slews past the limit: release run 23 found a
 # net of twelve loads at 340 ps against 320 at SS. Slew and load are
-# repaired on the extracted routes first.
-repair_design -verbose
+# repaired on the extracted routes first, with a margin, since run 33's
+# sign-off read 337.6 ps on a net of eleven loads that passed here.
+repair_design -slew_margin 10 -verbose
 
 # This session reads hold at FF some ps better than sign-off, which times
 # one corner at a time: run 32 read +2.5 ps where sign-off found -0.9 ps on
