@@ -43,9 +43,13 @@ foreach inst [$block getInsts] {
 
 # Routed wires also slow some slews past the limit: release run 23 found a
 # net of twelve loads at 340 ps against 320 at SS. Slew and load are
-# repaired on the extracted routes first, with a margin, since run 33's
-# sign-off read 337.6 ps on a net of eleven loads that passed here.
+# repaired on the extracted routes first. The functional constraints hold
+# scan_en at 0, which leaves its buffer tree without slews in this session,
+# while sign-off judges every net: run 33 read 337.6 ps on a scan_en net of
+# eleven loads. The tree is repaired with the case lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_en]
 
 # This session reads hold at FF some ps better than sign-off, which times
 # one corner at a time: run 32 read +2.5 ps where sign-off found -0.9 ps on
