@@ -680,7 +680,9 @@ and 5,033 um2 of macros gives a core of about 190 by 127 um. Release 1.0,
 with 12,570 um2 of cells after placement, had a die of 220.32 by 146.88 um.
 The gated design of release 1.1 places 11,938 um2 of cells and 146 um2 of
 taps (run 18), so its die is 217.08 by 144.72 um, with a core of 214.92 by
-142.56 um (528 rows) at 55.9%. Section 17 records the measured figures.
+142.56 um (528 rows) at 55.9%. Release 1.3 keeps that outline, and its
+spare cells add 0.44 points (section 20.5). Section 17 records the
+measured figures.
 
 Macros stand upright (R0 or MY), flush with a core edge or with at least 14
 um of rows beside them, and face their pins to the logic that uses them.
@@ -1298,9 +1300,10 @@ never use, move or remove a spare, and the own spare check holds the final
 layout to the plan: the count of every kind, no spare output connected, no
 spare input floating, and the largest distance, in x plus y between cell
 centres, from any standard cell to the nearest spare of each kind within
-32 um. In run 31, 19 grid points moved off macros, halos and taps by up to
-11.4 um, and the largest distance was 28.4 um (the TIELO spares, from an
-input buffer at the north-west corner).
+32 um. In run 35, whose layout release 1.3 keeps, 22 grid points moved off
+macros, halos and taps by up to 11.5 um, and the largest distance was
+28.7 um (the TIELO spares, from an input buffer at the north-west
+corner).
 
 The spare flops have no counterpart in the synthesized netlist. The
 register-by-register equivalence proof of the placed netlist therefore
@@ -1311,7 +1314,7 @@ clusters, 126 in all) and none of the synthesized side is left unpaired.
 Counting the clusters whose centres lie within 32 um, in x plus y, of the
 mean of a unit's own three, nine serve the register file (its own three,
 the context manager's three and three of the grid) and five the combiner,
-in run 31's placement. The nine hold 18 flops and 117 gates, and the five
+in run 35's placement. The nine hold 18 flops and 117 gates, and the five
 10 flops and 65 gates. A change of release 1.2's size would find all of
 its 22 flops and the 46 gates outside its read multiplexer there, but only
 117 of the 206 gates that it needs in the register file. Release 1.2's
@@ -1364,6 +1367,8 @@ Figure                           Spares of release 1.3
 ===============================  ======================================
 Cells                            1,071 spares and 63 tie cells
 Area                             135.9 um2, 0.44% of the core
+Utilization after placement      56.38% with them, 55.93% without (run
+                                 35)
 Leakage, TT                      1.3 uW
 Leakage, SS                      12.7 uW
 Switching                        none while unused (inputs tied)
