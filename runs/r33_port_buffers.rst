@@ -23,11 +23,13 @@ Hold WNS at FF (flow), after the  +2.5 ps (no     +9.1 ps (one
 route ECO                         ECO)            hold cell)
 Grid points moved                 19              22 (wider
                                                   clusters)
-Sign-off hold at FF               -0.9 ps         met
+Sign-off hold at FF               -0.9 ps         +9.1 ps
 Sign-off ``port_buffers``         ``lane_rst_n3`` pass
 ================================  ==============  ==============
 
-The sign-off (the whole command on four jobs) then failed one item::
+The sign-off (the whole command on four jobs) passed 27 checks, with
+setup +19.3 ps at SS, hold +9.1 ps at FF, 111.32 mW over the sustained
+window, 1.41% of IR drop and 84,143 placed cells, and failed one item::
 
     fail slew/func/SS: 12 pins over; worst rebuffer8006/A 0.3376 ns (at most 0.32), rebuffer1463/A 0.3376 ns (at most 0.32)
 

@@ -8,11 +8,11 @@ Run table
 
 Each row is one run of the flow that decided something. Timing is at SS with
 5% OCV, from the flow's own report at the stage reached, except the sign-off
-runs 04, 07, 09, 10, 11, 13, 16, 23, 25, 26, 28 and 29, whose figures are
+runs 04, 07, 09, 10, 11, 13, 16, 23, 25, 26, 28, 29, 33, 35 and 36, whose figures are
 the sign-off command's (run 04's hold figure is the shift mode's worst, those of
 the later runs the worst of both modes at FF, and their DRC counts the
 deck's markers beyond a stock block's). Run 13 made release 1.0, run 26
-release 1.1 and run 29 release 1.2. From run 31 on, the cells include the
+release 1.1, run 29 release 1.2 and run 36 release 1.3. From run 31 on, the cells include the
 spare cells and their ties.
 
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
@@ -50,4 +50,8 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 30   10          final      +20.4      0        +5.9     1           0    82,718      folded RTL, no spares
 31   10          final      +11.8      0        +6.8     0           0    84,043      63 spare clusters; lane hold miss
 32   10          final      +11.7      0        +2.5     2           0    84,097      lane margin; sign-off: port buffer, hold
+33   10          sign-off   +19.3      0        +9.1     n/a         0    84,143      port buffers, hold margin; slew miss
+34   10          final      +14.8      0        +9.1     1           0    84,143      slew margin alone: no change; stopped
+35   10          sign-off   +19.3      0        +9.1     n/a         0    84,145      scan_en slew repaired; partial sign-off
+36   10          sign-off   +19.3      0        +9.1     n/a         0    84,145      make release passes: release 1.3
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
