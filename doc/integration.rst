@@ -14,12 +14,14 @@ abstract LEF, routed netlist, parasitics, a timing model for each of the SS,
 FF and TT corners, and the constraints of the ``func`` and ``shift`` modes.
 ``make handoff`` builds every view from the final database into
 ``build/flow/handoff``, beside the Gray-bus and latency-sweep reports.
-Release 1.1 (commit bfc48f9, release run 26) is the signed-off block, the
-clock-gated design; release 1.0 (commit 6297aa5, runs 11 and 13) came
-before it. The figures below are release 1.1's, from the clean-checkout
-``make signoff`` of run 25 (commit f869b24), whose layout, tables and
-sign-off figures run 26 rebuilt unchanged, unless a release 1.0 figure is
-named.
+Release 1.3 (commit 0078044, release run 36) is the signed-off block, a
+full-layer revision with release 1.2's saturation flags and spare cells
+(section 11). Release 1.2 (commit 0e5aec6, run 29), the clock-gated
+release 1.1 (commit bfc48f9, run 26) and release 1.0 (commit 6297aa5, runs
+11 and 13) came before it. Sections 1 to 9 give release 1.1's figures,
+from the clean-checkout ``make signoff`` of run 25 (commit f869b24), whose
+layout, tables and sign-off figures run 26 rebuilt unchanged, unless
+another release is named; sections 10 and 11 give what changed since.
 
 The die is 217.08 by 144.72 um (31,416 um2) in release 1.1 and was 220.32 by
 146.88 um (32,361 um2) in release 1.0, with the core 1.08 um inside it.
@@ -192,11 +194,12 @@ Release 1.0 drew 159.2 mW over the whole workload run, set-up included.
 The block has 22 scan chains, which never mix clock domains: 16 on
 ``core_clk`` (``scan_in[15:0]``), two on ``hclk`` (``scan_in[17:16]``) and
 one on each lane clock (``scan_in[21:18]``). The core chains hold 1,008 to
-1,011 flops each in release 1.1 and exactly 1,011 each in release 1.2
-(section 10), the hclk chains 61 each and the lane chains 26 each, so a
-full load takes 1,011 shift cycles, those of the longest chain. The
-block's own scan test shifts 1,267 cycles, since it adds 256 check bits to
-each load. Every scan flop gives only QN, so a chain of an odd number of
+1,011 flops each in release 1.1, exactly 1,011 each in release 1.2
+(section 10) and 1,008 to 1,012 in release 1.3 (section 11), the hclk
+chains 61 each and the lane chains 26 each, so a full load takes as many
+shift cycles as the longest chain holds flops (1,012 in release 1.3). The
+block's own scan test adds 256 check bits to each load and shifts 1,268
+cycles in release 1.3. Every scan flop gives only QN, so a chain of an odd number of
 flops inverts from ``scan_in`` to ``scan_out`` and one of an even number
 does not. Each chain ends on a register with a synchronous reset, so every
 ``scan_out`` is known after reset. Shift runs at 100 MHz on every clock. The reset synchronizers
@@ -348,4 +351,66 @@ SS in ``func`` (release 1.1's path, untouched), +161.4 ps in ``shift``, and
 a worst hold slack of +5.6 ps at FF, 0.4 ps below release 1.1's on the
 same path. Its timing views and constraints come from its own layout, so
 a top that used release 1.1's must take them again.
+
+11 Release 1.3
+==============
+
+Release 1.3 is a full-layer revision with release 1.2's function. Its
+ports, pins, outline, registers and interface timing budgets are release
+1.2's, but its layout is new from synthesis on, so every hand-off view
+comes from its own final layout (``build/flow/results/asap7/delavan_duc/base``)
+and a top that used release 1.2's views must take them again.
+
+The layout holds 63 clusters of spare cells (specification, section 20):
+1,071 spares and 63 tie cells, every input tied low and every output open,
+on 135.9 um2. They are standard cells to the top's LVS and power, and
+leak about 1.3 uW at TT. A later metal-only change uses them on M2 to M7.
+
+The scan chains were stitched again, so their lengths and polarities
+differ from release 1.2's, as the table gives (from the own scan-shift
+check on release 1.3's final netlist). The hclk chains hold 61 flops and
+invert, the lane chains 26 and do not. The spare flops are on no chain.
+
+=======  ===========  ===========  ===========  ===========
+Chain    Release 1.2  Release 1.3  Inverts in   Inverts in
+         flops        flops        1.2          1.3
+=======  ===========  ===========  ===========  ===========
+0 to 11  1,011        1,011        yes          yes
+12       1,011        1,012        yes          no
+13       1,011        1,012        yes          no
+14       1,011        1,012        yes          no
+15       1,011        1,008        yes          no
+=======  ===========  ===========  ===========  ===========
+
+Test patterns of release 1.2 therefore do not serve release 1.3, and a
+full load takes 1,012 shift cycles.
+
+The worst slack inside the block is +19.3 ps at SS in ``func`` (+58.3 ps
+in ``shift``) and the worst hold slack +9.1 ps at FF, from the sign-off of
+run 35's layout, which the release run 36 rebuilt file for file. The
+table gives the worst slack at each interface, in ps, under the project's
+constraints with ideal input edges, as the hand-off's constraint check of
+run 36 timed them. Section 8 gives release 1.1's.
+
+================  =====  ========  ========  ========  ========
+Interface         Check  func SS   func FF   shift SS  shift FF
+================  =====  ========  ========  ========  ========
+Lanes in          setup  4,844.4   5,864.0   2,770.2   3,796.2
+Lanes in          hold   767.8     409.8     387.5     30.5
+Frame strobe in   setup  264.3     370.3     4,760.3   4,866.3
+Frame strobe in   hold   84.7      26.1      84.7      26.1
+Antenna out       setup  233.8     385.5     4,689.8   4,841.5
+Antenna out       hold   83.0      32.1      83.0      32.1
+AHB in            setup  848.2     1,399.0   3,848.2   4,399.0
+AHB in            hold   145.9     7.5       145.9     7.5
+AHB out           setup  1,234.2   1,576.0   4,234.2   4,576.0
+AHB out           hold   157.6     13.5      157.6     13.5
+Scan in           setup  158.9     300.4     3,654.4   4,226.8
+Scan in           hold   61.4      5.8       61.4      5.8
+Scan out          setup  167.7     294.9     3,741.7   4,267.1
+Scan out          hold   52.6      23.9      52.6      23.9
+================  =====  ========  ========  ========  ========
+
+``scan_en`` reaches every clock gate's test enable within one shift period
+with +3,550.0 ps to spare at SS on run 35's layout (section 7).
 
