@@ -898,6 +898,11 @@ the output period that starts in cycle 23,509. The window follows from the
 run's mark cycle and its end, so a change of the testbench's schedule, of
 the programmed latency or of the core period needs it derived again.
 
+Release 1.3's testbench is release 1.2's, whose workload run keeps release
+1.1's schedule, so the window stands. The bench's own check of the first
+mark against ``LATENCY`` passed in run 36, and the power check averaged
+the same 8,388.216 ns there.
+
 
 15 Test
 =======
