@@ -67,6 +67,8 @@ Write to the shadow profile bank or coefficients  0
 Every other access (bridged)                      at least 4, at most 64,
                                                   then ERROR by timeout
 Unmapped address, bad size or alignment           ERROR, 1 wait state
+Write to the active bank                          ERROR, 1 wait state
+Shadow write while a commit is pending            ERROR, 1 wait state
 ================================================  =======================
 
 A bridged read returns its data with OKAY. A write is performed in the core
@@ -105,7 +107,8 @@ A 32-bit write changes only its half of a 64-bit word.
 
 All registers are in the core domain and reset by ``core_rst_n``. Reserved
 bits read as zero and ignore writes. Register offsets 0x38 and 0x3C are
-unmapped and end with ERROR.
+unmapped and end with ERROR. ``COMMIT`` reads as zero. Writes to read-only
+registers are ignored and end with OKAY.
 
 =======  ===============  ======  ==========  =============================================
 Offset   Name             Access  Reset       Fields
@@ -117,7 +120,8 @@ Offset   Name             Access  Reset       Fields
 0x0C     ``LATENCY``      RW      0           [15:0] strobe-to-mark latency, core cycles
 0x10     ``MULTIFRAME``   RW      1           [12:0] multiframe length in units of 64
                                               basic frames; 0 reads back as written and
-                                              acts as 1
+                                              acts as 1; written only while the block is
+                                              not running
 0x14     ``COMMIT``       WO      0           [0] GO: write 1 to commit the shadow bank
 0x18     ``ERROR``        W1C     0           see below
 0x1C     ``IRQ_STATUS``   W1C     0           [0] SWAP: banks swapped; [1] RELEASE:
@@ -127,13 +131,20 @@ Offset   Name             Access  Reset       Fields
                                               [29:26] enables of ``ERROR`` [26:23]
                                               (release 1.2)
 0x24     ``FILL``         RO      0           lane n's fill level at the last release in
-                                              bits 8n+6 to 8n
+                                              bits 8n+6 to 8n, 0 for a lane that did not
+                                              join
 0x28     ``REPRIME``      RO/W    0           [7:0] largest re-prime time in cycles;
-                                              any write clears it
+                                              any write clears it; updated carrier by
+                                              carrier, as each carrier's first
+                                              new-profile sample reaches the channel
+                                              filter, so a read during a re-prime can
+                                              show an earlier carrier's time
 0x2C     ``FIXED_DELAY``  RO      constant    [15:0] the design's fixed delay
 0x30     ``LANE_JOINED``  RO      0           [3:0] lanes that joined at the last release
-                                              and are still joined
-0x34     ``FRAME``        RO      0           [15:0] basic frame counter of the readers
+                                              and are still joined; cleared by
+                                              ``CONTROL.STOP``
+0x34     ``FRAME``        RO      0           [15:0] basic frame counter of the readers,
+                                              0 while the block is not running
 =======  ===============  ======  ==========  =============================================
 
 The ``STATUS`` register has these bits.
@@ -163,6 +174,7 @@ Bits     Name                     Set when
 19:16    CONTROL[n]               a control-word rule of the lane format was broken
 20       STROBE                   a later strobe missed the multiframe count
 21       LATENCY                  ``LATENCY`` was below ``FIXED_DELAY`` at a strobe
+                                  that found the block armed
 22       DROP                     a channel-filter job missed its release
 26:23    SATURATION[n]            release 1.2: the combiner saturated antenna n's I
                                   or Q in a sample sent with ``ant_valid`` high

@@ -22,8 +22,10 @@ cells and 19 SRAM macros. Data flows from the west edge to the east edge, and
 the registers are reached over AHB-Lite on the north edge.
 
 The one sizing parameter is ``MAC_COUNT``, the number of multiply-accumulate
-units of the channel-filter engine. Its accepted range is 9 to 16 and its
-default is 12. Section 17 records how its value was chosen.
+units of the channel-filter engine. Its default is 10. Every value from 10
+to 16 meets the re-prime bound with no dropped sample, and 9, which the
+requirements accept for eight carriers with no spare, drops samples (section
+6.4). Section 17 records how the value was chosen.
 
 1.1 Rates
 ---------
@@ -97,9 +99,10 @@ Reset              Effect of this reset alone                         Minimum lo
                    rejoin at the next armed release.
 ``lane_rst_nN``    Clears lane N's writer. Lane N's ready flag        4 lane cycles
                    falls, the core feeds zero samples and idle        (43.4 ns)
-                   control words for its carriers and sets
-                   ``ERROR.LANE_LOST[N]``. The lane rejoins at the
-                   next armed release after its first marker.
+                   control words for its carriers and, while the
+                   block runs, sets ``ERROR.LANE_LOST[N]``. The lane
+                   rejoins at the next armed release after its first
+                   marker.
 ``hresetn``        Clears the AHB slave, the hclk half of the bridge  4 hclk cycles
                    and the write staging. The core half of the        (16 ns)
                    bridge returns to idle. Registers and the data
@@ -175,8 +178,9 @@ The deframer applies these rules to every control word.
 
 An accepted boundary applies to the two samples of its own basic frame and to
 every later sample. The basic frame of a valid alignment marker (flag set,
-code 0xBC) always starts a symbol, whatever its symbol-start bit says. A
-release forgets the previous boundary, so rule 3 counts only boundaries of
+code 0xBC) always starts a symbol in an even basic frame, whatever its
+symbol-start bit says. In an odd basic frame a marker starts none and sets
+no ``ERROR.CONTROL`` bit. A release forgets the previous boundary, so rule 3 counts only boundaries of
 the current run, the marker's included. A flagged word in a sample position
 sets ``ERROR.CONTROL[n]`` even where a ratio-16 carrier ignores the word.
 
@@ -261,7 +265,9 @@ time is not reported.
 Software programs ``LATENCY`` and ``MULTIFRAME`` and sets ``CONTROL.ARM``. The
 next frame strobe releases the readers. The strobe is a one-cycle pulse on
 ``frame_strobe``, sampled on ``core_clk``. Let S be the first cycle in which
-the strobe is sampled high. The release delay is
+the strobe is sampled high. S begins with the rising edge of ``core_clk``
+that samples ``frame_strobe`` high, and ``ant_mark`` is high in the cycle
+that begins with edge S + ``LATENCY``. The release delay is
 
     D = LATENCY - FIXED_DELAY
 
@@ -270,7 +276,9 @@ a constant of the design (section 8.2). If ``LATENCY`` is below
 ``FIXED_DELAY`` the release does not happen, ``ERROR.LATENCY`` is set, and
 the block stays armed.
 
-At the release, every lane whose ``lane_ready`` is set joins. Each reader
+During the release delay ``STATUS.ARMED`` and ``STATUS.RUNNING`` are both 0,
+and ``CONTROL.STOP`` cancels the release. When the readers start, every lane
+whose ``lane_ready`` the core sees set in cycle S + D + 2 joins. Each reader
 starts at address 0, with the wrap bit of the lane's synchronized write
 pointer, so that the fill level counts from the marker's own pointer. A
 fill level below 64 has no carry into the wrap bit, so this is exact for
@@ -300,14 +308,17 @@ checks the synchronized write pointer before each read, and sets
 
 A lane that has not joined, or whose ``lane_ready`` falls while running, is
 fed as zero samples and idle control words, and its write pointer is
-ignored. A lane that leaves while running sets ``ERROR.LANE_LOST[n]``. It
+ignored. Such a lane sets no ``ERROR.CONTROL`` or ``ERROR.MARKER_MISSING``
+bit. A lane that leaves while running sets ``ERROR.LANE_LOST[n]``. It
 rejoins only at the next armed release.
 
 Later strobes are checked against the running multiframe count and do not
-realign. A strobe that does not fall a whole number of multiframes after the
-releasing strobe sets ``ERROR.STROBE``. Setting ``CONTROL.ARM`` while running
-makes the next strobe release again. ``CONTROL.STOP`` stops the readers and
-the output at once.
+realign. A strobe that releases again is not checked. A strobe that does not
+fall a whole number of multiframes after the releasing strobe sets
+``ERROR.STROBE``. Setting ``CONTROL.ARM`` while running makes the next strobe
+release again. From that strobe to the new run's first mark, the antenna
+samples are free, and ``ant_data`` is zero while ``ant_valid`` is low.
+``CONTROL.STOP`` stops the readers and the output at once.
 
 A release clears the data-path state of every carrier: the fill counts of
 both history contexts, the halfband delay lines, the NCO phase accumulators,
@@ -564,7 +575,9 @@ The antenna outputs stay low while the block is not running.
 
 The latency is counted from S, the first cycle in which the releasing strobe
 is sampled high, to the cycle in which ``ant_mark`` is high for the output of
-frame 0's first carrier-0 sample. It equals ``LATENCY`` exactly, whatever the
+frame 0's first carrier-0 sample. S begins with the rising edge of
+``core_clk`` that samples ``frame_strobe`` high, and ``ant_mark`` is high in
+the cycle that begins with edge S + ``LATENCY``. It equals ``LATENCY`` exactly, whatever the
 resets before the release, the lane clock phases and up to 40 ns of lane
 skew. Every later alignment marker gives a mark exactly a whole number of
 multiframes later. ``FIXED_DELAY`` is the latency at a release delay of 0,
@@ -668,7 +681,8 @@ refused until the swap.
 
 ``irq`` is high while any bit of ``ERROR`` or ``IRQ_STATUS`` is set whose
 enable bit in ``IRQ_ENABLE`` is set. It is a level on ``hclk``, synchronized
-from the core.
+from the core. ``irq`` is low during ``hresetn`` and in the first hclk cycle
+after it.
 
 13 Floorplan
 ============
