@@ -450,29 +450,16 @@ define signoff_all
 	exit $$status
 endef
 
-# Release 1.3's final DEF and netlist, as make rebuilds them, against the
-# release run 36's
-.PHONY: release-1.3-check
-
-release-1.3-check: $(RESULTS)/6_final.def
-	sha256sum --check runs/r36_release.sha256
-
 # The final layout's sign-off and own checks. Every part runs, and any
 # failure fails the target.
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/3_place.def
-	status=0; \
-	$(MAKE) --no-print-directory release-1.3-check || status=1; \
-	( $(call signoff_all,build/signoff/$(DESIGN)) ) || status=1; \
-	exit $$status
+	$(call signoff_all,build/signoff/$(DESIGN))
 
 # The release bars leave nothing open, and the release starts from a clean
 # checkout with every view built.
 release: all
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
-	status=0; \
-	$(MAKE) --no-print-directory release-1.3-check || status=1; \
-	( $(call signoff_all,build/signoff/release,--release) ) || status=1; \
-	exit $$status
+	$(call signoff_all,build/signoff/release,--release)
 
 # ============================================================================
 # Latency sweep
@@ -584,6 +571,13 @@ gating-%:
 	bash tests/gating/$*/run.sh
 	bash tests/gating/$*/fault.sh
 
+# The slave, the bridge and the register file against a model of the
+# context manager's commit count
+.PHONY: control-test
+
+control-test:
+	bash tests/control/run.sh 1 2 3 4 5
+
 # Every variable and function is defined in one make file only, since make
 # keeps the last definition that it reads.
 make-names:
@@ -596,6 +590,7 @@ make-names:
 
 ci: make-names
 	$(MAKE) --no-print-directory -j 4 gating-test
+	$(MAKE) --no-print-directory control-test
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory cases-check saturation-timing saturation-stop-proof

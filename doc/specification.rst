@@ -658,12 +658,16 @@ bank is read-only.
 11.2 Commit and swap
 --------------------
 
-A write of 1 to ``COMMIT.GO`` marks a commit pending. The next frame strobe
-that comes at least 32 core cycles after the commit makes the swap due, and the bank select changes at lane 0's next control-word
-read, before any profile read of that basic frame. So all eight carriers take
-their profiles from one bank at any boundary. While the block is not running,
-the swap happens at the strobe. ``STATUS.COMMIT_PENDING`` falls at the swap,
-``STATUS.ACTIVE_BANK`` changes, and ``IRQ_STATUS.SWAP`` is set.
+A write of 1 to ``COMMIT.GO`` marks a commit pending in the core cycle of the
+write's register access. A ``COMMIT.GO`` that meets a pending commit is
+absorbed. The next frame strobe that comes at least 32 core cycles after the
+commit makes the swap due, and the bank select changes at lane 0's first
+control-word read in or after the strobe's cycle S, before any profile read
+of that basic frame. So all eight carriers take their profiles from one bank
+at any boundary. While the block is not running, the swap happens at the
+strobe. A swap that is due when the block stops happens then.
+``STATUS.COMMIT_PENDING`` falls at the swap, ``STATUS.ACTIVE_BANK`` changes,
+and ``IRQ_STATUS.SWAP`` is set.
 
 After the swap the shadow bank holds the previous active set, so software
 rewrites in it what the previous commit changed.
@@ -671,10 +675,19 @@ rewrites in it what the previous commit changed.
 The core passes its commit state to the hclk half as a 2-bit Gray count,
 which steps once at a commit and once at a swap. The count is odd while a
 commit is pending, and its upper bit names the active bank, so one bit
-changes at each step. The 32-cycle minimum keeps each state for more than
-two hclk cycles. The hclk half completes a ``COMMIT.GO`` write only when it
-sees the count odd, so a shadow write after a completed commit is always
-refused until the swap.
+changes at each step. The 32-cycle minimum keeps the pending state for more
+than two hclk cycles. The state after a swap lasts a single core cycle when
+a ``COMMIT.GO`` reaches the core right after the swap.
+
+The count crosses on a synchronizer of its own, so in the cycle in which the
+hclk half sees an acknowledge the count can lag or lead it by a step. The
+core half therefore returns with the acknowledge of a ``COMMIT.GO`` write, in
+bit 0 of the read data, whether the write stepped the count (1) or was
+absorbed (0). The hclk half takes that bit with the acknowledge. It completes
+an absorbed write in the next hclk cycle, and a write that stepped the count
+once it sees the count odd. So a shadow write after a completed commit is
+refused until that commit's swap, and a ``COMMIT.GO`` that meets a swap ends
+with OKAY like any other.
 
 12 Interrupt
 ============

@@ -182,6 +182,7 @@ module duc_ahb_slave (
   logic                   start;
   logic                   ack_taken;
   logic                   commit_go;
+  logic                   stepped;
   logic                   finish;
   logic                   fail;
 
@@ -193,10 +194,16 @@ module duc_ahb_slave (
   assign ack_taken = waiting && bridge_req && ack_seen && core_up;
   assign commit_go = bridge_write && (bridge_addr == 16'h0014) && bridge_wdata[0];
 
-  // A COMMIT.GO write completes only once the count is seen odd, so that a
-  // shadow write after it is always refused until the swap.
-  assign finish = core_up && ((ack_taken && !(commit_go && !pending)) || (commit_wait && pending));
-  assign fail   = waiting && (!core_up || (!finish && (count == COUNT_WIDTH'(BRIDGE_TIMEOUT - 1))));
+  // The acknowledge of a COMMIT.GO write brings the core's answer in bit 0 of
+  // the read data: 1 if the write stepped the commit count, 0 if it was
+  // absorbed by a commit already pending. The answer is taken with the
+  // acknowledge, and the write completes in a later cycle: at once if it was
+  // absorbed, else once the count is seen odd, so that a shadow write after
+  // it is always refused until its swap. No decision combines the
+  // acknowledge with the count, which crosses on another synchronizer.
+  assign stepped = bridge_wdata[0];
+  assign finish  = core_up && (ack_taken ? !commit_go : commit_wait && (pending || !stepped));
+  assign fail    = waiting && (!core_up || (!finish && (count == COUNT_WIDTH'(BRIDGE_TIMEOUT - 1))));
 
   always_ff @(posedge hclk) begin
     if (hresetn && hready && !bridge_req) begin
@@ -207,12 +214,15 @@ module duc_ahb_slave (
   end
 
   // Write data and read data share one register. The core has taken the write
-  // data before it acknowledges, and a read with ERROR shows zero.
+  // data before it acknowledges, and a read with ERROR shows zero. A
+  // COMMIT.GO write takes the core's answer into bit 0.
   always_ff @(posedge hclk) begin
     if (start) begin
       bridge_wdata <= hwdata;
     end else if (ack_taken && !bridge_write) begin
       bridge_wdata <= bridge_rdata;
+    end else if (ack_taken && commit_go) begin
+      bridge_wdata[0] <= bridge_rdata[0];
     end
   end
 
@@ -251,7 +261,7 @@ module duc_ahb_slave (
         waiting <= 1'b0;
       end
 
-      if (ack_taken && commit_go && !pending) begin
+      if (ack_taken && commit_go) begin
         commit_wait <= 1'b1;
       end else if (finish || fail) begin
         commit_wait <= 1'b0;

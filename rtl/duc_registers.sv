@@ -141,6 +141,14 @@ module duc_registers (
   assign write_irq_enable = reg_access && reg_write && (reg_offset == OFFSET_IRQ_ENABLE);
   assign write_reprime    = reg_access && reg_write && (reg_offset == OFFSET_REPRIME);
 
+  // COMMIT.GO acts in the cycle of the write, and the bridge returns with its
+  // acknowledge whether the write stepped the commit count: it does unless a
+  // commit is pending, in which case the write is absorbed.
+  logic commit_stepped;
+
+  assign commit_request = write_commit && reg_wdata[0];
+  assign commit_stepped = commit_request && !commit_pending;
+
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
@@ -179,7 +187,6 @@ module duc_registers (
       saturation_enable <= '0;
       arm_request    <= 1'b0;
       stop_request   <= 1'b0;
-      commit_request <= 1'b0;
       reprime_clear  <= 1'b0;
     end else begin
       if (write_latency) begin
@@ -208,7 +215,6 @@ module duc_registers (
       // STOP wins over ARM in one write
       arm_request    <= write_control && reg_wdata[0] && !reg_wdata[1];
       stop_request   <= write_control && reg_wdata[1];
-      commit_request <= write_commit && reg_wdata[0];
       reprime_clear  <= write_reprime;
     end
   end
@@ -235,6 +241,7 @@ module duc_registers (
       OFFSET_FIXED_DELAY: reg_rdata = {16'd0, 16'(FIXED_DELAY)};
       OFFSET_LANE_JOINED: reg_rdata = {28'd0, lane_joined};
       OFFSET_FRAME:       reg_rdata = {16'd0, frame_index[15:0]};
+      OFFSET_COMMIT:      reg_rdata = {31'd0, commit_stepped};
       default:            reg_rdata = '0;
     endcase
   end

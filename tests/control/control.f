@@ -1,6 +1,8 @@
 rtl/duc_pkg.sv
 rtl/duc_sync.sv
 rtl/duc_reset_sync.sv
+tests/cells/ICGx1_ASAP7_75t_R.sv
+rtl/duc_clock_gate.sv
 rtl/duc_ahb_slave.sv
 rtl/duc_bridge_core.sv
 rtl/duc_registers.sv

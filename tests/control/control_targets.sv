@@ -46,7 +46,7 @@ module control_targets (
   logic [31:0]      ramp_read_data;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_profile
-    duc_regfile_128x64 u_bank (
+    duc_regfile_128x64 #(.WRITE_GATE(1'b0)) u_bank (
       .read_clk   (core_clk),
       .read_en    (profile_read_en[bank]),
       .read_addr  (prof_read_addr),
@@ -55,7 +55,8 @@ module control_targets (
       .write_en   (prof_write_en[bank]),
       .write_addr (prof_write_addr),
       .write_data (prof_write_data),
-      .write_mask (prof_write_mask)
+      .write_mask (prof_write_mask),
+      .scan_en    (1'b0)
     );
   end
 
@@ -69,7 +70,8 @@ module control_targets (
       .write_en   (coef_write_en),
       .write_addr (coef_write_addr),
       .write_data (coef_write_data),
-      .write_mask (coef_write_mask)
+      .write_mask (coef_write_mask),
+      .scan_en    (1'b0)
     );
   end
 
@@ -79,7 +81,8 @@ module control_targets (
     .write_en   (ramp_write),
     .addr       (ramp_addr),
     .write_data (ramp_wdata),
-    .read_data  (ramp_read_data)
+    .read_data  (ramp_read_data),
+    .scan_en    (1'b0)
   );
 
   // --------------------------------------------------------------------------

@@ -8,8 +8,10 @@ module control_tb;
 
   import duc_pkg::*;
 
-  localparam int HCLK_HALF = 2000;
-  localparam int CORE_HALF = 452;
+  localparam int HCLK_HALF   = 2000;
+  localparam int CORE_HALF   = 452;
+  localparam int HCLK_PERIOD = 2 * HCLK_HALF;
+  localparam int CORE_PERIOD = 2 * CORE_HALF;
 
   localparam logic [1:0] IDLE   = 2'b00;
   localparam logic [1:0] BUSY   = 2'b01;
@@ -100,6 +102,7 @@ module control_tb;
   logic        hresp;
   logic [31:0] hrdata;
   logic        irq;
+  logic        hclk_reset_n;
 
   logic [1:0]  commit_state;
   logic        irq_level;
@@ -143,6 +146,7 @@ module control_tb;
   logic            err_strobe;
   logic            err_latency;
   logic            err_drop;
+  logic [3:0]      err_saturation;
 
   logic        prof_read_req;
   logic        prof_read_bank;
@@ -202,13 +206,14 @@ module control_tb;
     .coef_write_en   (coef_write_en),
     .coef_write_addr (coef_write_addr),
     .coef_write_data (coef_write_data),
-    .coef_write_mask (coef_write_mask)
+    .coef_write_mask (coef_write_mask),
+    .hclk_reset_n    (hclk_reset_n)
   );
 
   duc_registers u_registers (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
-    .hresetn              (hresetn),
+    .hresetn              (hclk_reset_n),
     .bridge_req           (bridge_req),
     .bridge_write         (bridge_write),
     .bridge_addr          (bridge_addr),
@@ -240,6 +245,7 @@ module control_tb;
     .err_strobe           (err_strobe),
     .err_latency          (err_latency),
     .err_drop             (err_drop),
+    .err_saturation       (err_saturation),
     .irq_level            (irq_level),
     .prof_read_req        (prof_read_req),
     .prof_read_bank       (prof_read_bank),
@@ -295,45 +301,101 @@ module control_tb;
   // Core-side stand-ins
   // ==========================================================================
 
-  // Commit count as the context manager keeps it, with a settable delay
-  // before the commit step and a hold that refuses commits altogether
-  logic [1:0]  commit_binary;
+  // Core cycle count and the time of the latest core edge. Cycle n starts at
+  // edge n, so a task reads the current cycle and a clocked block the one
+  // that is ending.
+  int unsigned core_cycle     = 0;
+  time         core_edge_time = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle    <= core_cycle + 1;
+    core_edge_time = $time;
+  end
+
+  // Basic-frame cycle of the readers, 0 at lane 0's control-word read
+  int frame_cycle = 0;
+
+  always_ff @(posedge core_clk) begin
+    if (!running) begin
+      frame_cycle <= 0;
+    end else begin
+      frame_cycle <= (frame_cycle == FRAME_CYCLES - 1) ? 0 : frame_cycle + 1;
+    end
+  end
+
+  // Commit count of the context manager. A request steps it at the end of
+  // its own cycle unless a commit is pending, which absorbs it. The late
+  // step and the hold are core faults for the slave's wait on an odd count.
   int          commit_timer;
   int unsigned commit_age;
+  bit          swap_due;
   int unsigned commit_delay = 0;
   bit          commit_hold  = 1'b0;
   bit          swap_strobe  = 1'b0;
   logic        swap_event;
-
-  always_ff @(posedge core_clk) begin
-    swap_event <= 1'b0;
-    if (!core_reset_n) begin
-      commit_binary <= 2'd0;
-      commit_state  <= 2'b00;
-      commit_timer  <= -1;
-      commit_age    <= 0;
-    end else begin
-      commit_age <= commit_age + 1;
-      if (commit_request && !commit_binary[0] && (commit_timer < 0) && !commit_hold) begin
-        commit_timer <= commit_delay;
-      end
-      if (commit_timer == 0) begin
-        commit_binary <= commit_binary + 2'd1;
-        commit_state  <= (commit_binary + 2'd1) ^ ((commit_binary + 2'd1) >> 1);
-        commit_timer  <= -1;
-        commit_age    <= 0;
-      end else if (commit_timer > 0) begin
-        commit_timer <= commit_timer - 1;
-      end else if (swap_strobe && commit_binary[0] && (commit_age >= 32)) begin
-        commit_binary <= commit_binary + 2'd1;
-        commit_state  <= (commit_binary + 2'd1) ^ ((commit_binary + 2'd1) >> 1);
-        swap_event    <= 1'b1;
-      end
-    end
-  end
+  logic        commit_taken;
+  logic        commit_step;
+  logic        strobe_aged;
+  logic        commit_swap;
 
   assign commit_pending = commit_state[1] ^ commit_state[0];
   assign active_bank    = commit_state[1];
+
+  assign commit_taken = commit_request && !commit_pending && (commit_timer < 0) && !commit_hold;
+  assign commit_step  = (commit_taken && (commit_delay == 0)) || (commit_timer == 0);
+  assign strobe_aged  = swap_strobe && commit_pending && (commit_age >= 32);
+  assign commit_swap  = commit_pending && (swap_due || strobe_aged) && (!running || (frame_cycle == 0));
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      commit_state <= 2'b00;
+      commit_timer <= -1;
+      commit_age   <= 0;
+      swap_due     <= 1'b0;
+      swap_event   <= 1'b0;
+    end else begin
+      if (commit_step || commit_swap) begin
+        commit_state <= {commit_state[0], ~commit_state[1]};
+      end
+
+      if (commit_taken && (commit_delay > 0)) begin
+        commit_timer <= commit_delay - 1;
+      end else if (commit_timer >= 0) begin
+        commit_timer <= commit_timer - 1;
+      end
+
+      if (commit_step) begin
+        commit_age <= 1;
+      end else if (commit_age < 1000) begin
+        commit_age <= commit_age + 1;
+      end
+
+      if (commit_swap) begin
+        swap_due <= 1'b0;
+      end else if (strobe_aged) begin
+        swap_due <= 1'b1;
+      end
+
+      swap_event <= commit_swap;
+    end
+  end
+
+  // Steps of the count, by cycle and time
+  int unsigned step_count    = 0;
+  int unsigned swap_count    = 0;
+  int unsigned request_cycle = 0;
+  int unsigned swap_cycle    = 0;
+  time         swap_time     = 0;
+
+  always @(posedge core_clk) begin
+    if (commit_request) request_cycle = core_cycle;
+    if (core_reset_n && commit_step) step_count++;
+    if (core_reset_n && commit_swap) begin
+      swap_count++;
+      swap_cycle = core_cycle;
+      swap_time  = $time;
+    end
+  end
 
   // Release unit: ARM sets, STOP clears
   logic armed_state;
@@ -363,15 +425,23 @@ module control_tb;
   end
 
   // Error and status events, also in the exact cycle of a clearing write
-  logic [22:0] error_pulse    = '0;
-  logic [22:0] error_collide  = '0;
-  logic [1:0]  status_pulse   = '0;
-  logic [1:0]  status_collide = '0;
-  logic [22:0] error_events;
+  logic [26:0] error_pulse        = '0;
+  logic [22:0] error_collide      = '0;
+  logic [3:0]  saturation_collide = '0;
+  logic [1:0]  status_pulse       = '0;
+  logic [1:0]  status_collide     = '0;
+  logic        error_write_next;
+  logic [26:0] error_events;
 
-  assign error_events = error_pulse | (error_collide & {23{u_registers.write_error}});
+  // A saturation flag passes one register stage before it sets its bit, so it
+  // meets a clearing write when it is high one cycle before the write acts.
+  // That is the cycle in which the core half begins the access.
+  assign error_write_next = u_registers.u_bridge.begin_access && bridge_write && (bridge_addr == 16'h0018);
 
-  assign {err_drop, err_latency, err_strobe, err_control, err_overflow,
+  assign error_events = error_pulse | {saturation_collide & {4{error_write_next}},
+                                       error_collide & {23{u_registers.write_error}}};
+
+  assign {err_saturation, err_drop, err_latency, err_strobe, err_control, err_overflow,
           err_marker_place, err_marker_missing, err_lane_lost} = error_events;
 
   assign evt_swap      = swap_event | status_pulse[0] | (status_collide[0] & u_registers.write_irq_status);
@@ -432,6 +502,18 @@ module control_tb;
             "core took a bus other than that of the latest request");
       core_taken = request_rises;
     end
+  end
+
+  // Request rise, by time and by the first core edge that samples it high
+  time         request_rise_time = 0;
+  int unsigned request_edge      = 0;
+  logic        request_sampled   = 1'b0;
+
+  always @(posedge bridge_req) request_rise_time = $time;
+
+  always @(posedge core_clk) begin
+    if (bridge_req && !request_sampled) request_edge = core_cycle + 1;
+    request_sampled = bridge_req;
   end
 
   logic [31:0] ack_data;
@@ -496,8 +578,8 @@ module control_tb;
   logic [31:0] ramp_ref    [256];
   logic [15:0] latency_ref;
   logic [12:0] multiframe_ref;
-  logic [25:0] enable_ref;
-  logic [22:0] error_ref;
+  logic [29:0] enable_ref;
+  logic [26:0] error_ref;
   logic [1:0]  status_ref;
 
   task automatic reset_register_model();
@@ -546,9 +628,9 @@ module control_tb;
           4'd2:  return {24'd0, lane_ready, active_bank, commit_pending, armed, running};
           4'd3:  return {16'd0, latency_ref};
           4'd4:  return {19'd0, multiframe_ref};
-          4'd6:  return {9'd0, error_ref};
+          4'd6:  return {5'd0, error_ref};
           4'd7:  return {30'd0, status_ref};
-          4'd8:  return {6'd0, enable_ref};
+          4'd8:  return {2'd0, enable_ref};
           4'd9:  return {1'b0, lane_fill[3], 1'b0, lane_fill[2], 1'b0, lane_fill[1], 1'b0, lane_fill[0]};
           4'd10: return {24'd0, reprime_max};
           4'd11: return 32'(FIXED_DELAY);
@@ -575,9 +657,9 @@ module control_tb;
         case (addr[5:2])
           4'd3: latency_ref    = data[15:0];
           4'd4: multiframe_ref = data[12:0];
-          4'd6: error_ref      = error_ref & ~data[22:0];
+          4'd6: error_ref      = error_ref & ~data[26:0];
           4'd7: status_ref     = status_ref & ~data[1:0];
-          4'd8: enable_ref     = {data[25:24], 1'b0, data[22:0]};
+          4'd8: enable_ref     = {data[29:24], 1'b0, data[22:0]};
           default: ;
         endcase
       end
@@ -608,6 +690,7 @@ module control_tb;
     logic [31:0] rdata;
     int          waits;
     bit          error_wait;
+    time         end_time;
   } transfer_t;
 
   transfer_t sequence_list [$];
@@ -626,6 +709,7 @@ module control_tb;
     t.rdata      = '0;
     t.waits      = 0;
     t.error_wait = 1'b0;
+    t.end_time   = 0;
     sequence_list.push_back(t);
   endtask
 
@@ -671,6 +755,7 @@ module control_tb;
     forever begin
       if (advanced) begin
         if (data_slot >= 0) begin
+          sequence_list[data_slot].end_time = $time - 1;
           sequence_list[data_slot].done  = 1'b1;
           sequence_list[data_slot].resp  = resp_last;
           sequence_list[data_slot].rdata = rdata_last;
@@ -787,7 +872,7 @@ module control_tb;
   // Core-domain stimulus
   // ==========================================================================
 
-  task automatic pulse_errors(input logic [22:0] mask);
+  task automatic pulse_errors(input logic [26:0] mask);
     @(posedge core_clk);
     #1;
     error_pulse = mask;
@@ -991,25 +1076,25 @@ module control_tb;
 
   task automatic test_error_register();
     // Every ERROR bit, set by its own pulse and cleared by its own write
-    for (int b = 0; b < 23; b++) begin
-      pulse_errors(23'(1) << b);
-      expect_read(16'h0018, {9'd0, error_ref}, $sformatf("ERROR bit %0d set", b));
+    for (int b = 0; b < 27; b++) begin
+      pulse_errors(27'(1) << b);
+      expect_read(16'h0018, {5'd0, error_ref}, $sformatf("ERROR bit %0d set", b));
     end
     write_okay(16'h0018, 32'h0000_0000);
-    expect_read(16'h0018, {9'd0, error_ref}, "ERROR after writing zero");
-    for (int b = 0; b < 23; b += 2) begin
+    expect_read(16'h0018, {5'd0, error_ref}, "ERROR after writing zero");
+    for (int b = 0; b < 27; b += 2) begin
       write_okay(16'h0018, 32'(1) << b);
     end
-    expect_read(16'h0018, {9'd0, error_ref}, "ERROR after clearing even bits");
+    expect_read(16'h0018, {5'd0, error_ref}, "ERROR after clearing even bits");
     write_okay(16'h0018, 32'hFFFF_FFFF);
     expect_read(16'h0018, 32'd0, "ERROR after clearing all");
 
     // An error in the cycle of the clearing write is kept
-    pulse_errors(23'h000408);
+    pulse_errors(27'h000408);
     error_collide = 23'h100008;
     write_okay(16'h0018, 32'h007F_FFFF);
     error_collide = '0;
-    error_ref     = error_ref | 23'h100008;
+    error_ref     = error_ref | 27'h100008;
     expect_read(16'h0018, 32'h0010_0008, "ERROR with an error during its clear");
     write_okay(16'h0018, 32'h007F_FFFF);
 
@@ -1037,9 +1122,9 @@ module control_tb;
   task automatic test_interrupt();
     write_okay(16'h0020, 32'h0000_0080);
     expect_irq(1'b0, "enabled bit clear");
-    pulse_errors(23'h000040);
+    pulse_errors(27'h000040);
     expect_irq(1'b0, "disabled error set");
-    pulse_errors(23'h000080);
+    pulse_errors(27'h000080);
     expect_irq(1'b1, "enabled error set");
     write_okay(16'h0020, 32'h0000_0000);
     expect_irq(1'b0, "enable cleared");
@@ -1047,7 +1132,7 @@ module control_tb;
     expect_irq(1'b1, "enable set again");
     write_okay(16'h0018, 32'h0000_0080);
     expect_irq(1'b0, "enabled error cleared");
-    pulse_errors(23'h400000);
+    pulse_errors(27'h400000);
     expect_irq(1'b1, "DROP error with its enable");
     write_okay(16'h0018, 32'hFFFF_FFFF);
     expect_irq(1'b0, "all errors cleared");
@@ -1063,6 +1148,50 @@ module control_tb;
     write_okay(16'h001C, 32'd3);
     expect_irq(1'b0, "RELEASE cleared");
     write_okay(16'h0020, 32'h0000_0000);
+  endtask
+
+  task automatic test_saturation();
+    int begins;
+
+    // Set and cleared one antenna at a time
+    for (int n = 0; n < 4; n++) begin
+      pulse_errors(27'(1) << (23 + n));
+      expect_read(16'h0018, {5'd0, error_ref}, $sformatf("SATURATION[%0d] set", n));
+      write_okay(16'h0018, ~(32'(1) << (23 + n)));
+      expect_read(16'h0018, {5'd0, error_ref}, $sformatf("SATURATION[%0d] after clearing the others", n));
+      write_okay(16'h0018, 32'(1) << (23 + n));
+      expect_read(16'h0018, 32'd0, $sformatf("SATURATION[%0d] cleared", n));
+    end
+
+    // A flag one cycle ahead of its clearing write is kept
+    begins = core_begins;
+    saturation_collide = 4'b0100;
+    write_okay(16'h0018, 32'h0780_0000);
+    saturation_collide = '0;
+    check(core_begins == begins + 1, "clearing write of SATURATION not taken once");
+    error_ref = error_ref | 27'h200_0000;
+    expect_read(16'h0018, 32'h0200_0000, "SATURATION[2] raised one cycle before its clear");
+    write_okay(16'h0018, 32'h0200_0000);
+    expect_read(16'h0018, 32'd0, "SATURATION[2] cleared after the collision");
+
+    // Each bit reaches irq through IRQ_ENABLE bit 26 + n only
+    write_okay(16'h0020, 32'h1000_0000);
+    pulse_errors(27'h080_0000);
+    expect_irq(1'b0, "SATURATION[0] without its enable");
+    pulse_errors(27'h200_0000);
+    expect_irq(1'b1, "SATURATION[2] with its enable");
+    write_okay(16'h0018, 32'h0200_0000);
+    expect_irq(1'b0, "SATURATION[2] cleared");
+    write_okay(16'h0020, 32'h0080_0000);
+    expect_read(16'h0020, 32'd0, "IRQ_ENABLE bit 23 is reserved");
+    expect_irq(1'b0, "reserved IRQ_ENABLE bit 23");
+    write_okay(16'h0020, 32'h0400_0000);
+    expect_irq(1'b1, "SATURATION[0] enabled after it was set");
+    write_okay(16'h0020, 32'h3800_0000);
+    expect_irq(1'b0, "SATURATION[0] enable cleared");
+    write_okay(16'h0018, 32'hFFFF_FFFF);
+    write_okay(16'h0020, 32'h0000_0000);
+    expect_read(16'h0018, 32'd0, "ERROR after the saturation checks");
   endtask
 
   task automatic test_unmapped();
@@ -1313,6 +1442,205 @@ module control_tb;
     access(1'b0, 16'h0000, 32'd0, resp, rdata, waits);
     check(!resp && (rdata == BLOCK_ID), "bridge did not recover after the commit timeout");
     commit_hold = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Second commit against the swap
+  // --------------------------------------------------------------------------
+
+  localparam int FIRST_OFFSET = -4;
+  localparam int OFFSETS      = 7;
+  localparam int PHASES       = 3;
+
+  // A swap less than three hclk periods and the 720 ps crossing bound before
+  // an hclk edge may not have reached the slave's synchronizer output yet
+  localparam int SYNC_WINDOW = 3 * HCLK_PERIOD + 720;
+
+  int offset_reached [2][OFFSETS];
+  int window_cases = 0;
+
+  // Core cycle of commit_request for a transfer whose address phase is driven
+  // in this hclk cycle. The delays are those measured on an earlier commit:
+  // hclk cycles to the request rise, and core cycles from the first core edge
+  // that samples the request to commit_request.
+  function automatic int unsigned predict_request(input int unsigned rise_cycles, input int unsigned edge_delay);
+    time rise;
+    rise = ($time - 1) + rise_cycles * HCLK_PERIOD;
+    return core_cycle + int'((rise - core_edge_time) / time'(CORE_PERIOD)) + 1 + edge_delay;
+  endfunction
+
+  // Third of the core period in which that request rises, counted back from
+  // the core edge that samples it. The acknowledge returns to hclk with a
+  // phase that spans one core period only, so each third is tried.
+  function automatic int unsigned request_phase(input int unsigned rise_cycles);
+    time rise;
+    rise = ($time - 1) + rise_cycles * HCLK_PERIOD;
+    return (CORE_PERIOD - int'((rise - core_edge_time) % time'(CORE_PERIOD))) * PHASES / CORE_PERIOD;
+  endfunction
+
+  task automatic strobe_at(input int unsigned cycle);
+    if (cycle <= core_cycle) begin
+      check(1'b0, $sformatf("strobe planned for core cycle %0d in cycle %0d", cycle, core_cycle));
+      return;
+    end
+    while (core_cycle < cycle) begin
+      @(posedge core_clk);
+      #1;
+    end
+    swap_strobe = 1'b1;
+    @(posedge core_clk);
+    #1;
+    swap_strobe = 1'b0;
+  endtask
+
+  task automatic second_commit(input int mode, input int planned, input int unsigned phase);
+    int unsigned swaps_before;
+    int unsigned steps_before;
+    int          pulses_before;
+    bit          bank_before;
+    time         entry;
+    int unsigned rise_cycles;
+    int unsigned edge_delay;
+    int unsigned predicted;
+    int unsigned target;
+    int          guard;
+    int          reached;
+    int          word;
+    bit          absorbed;
+    transfer_t   second;
+    transfer_t   shadow;
+    transfer_t   status;
+    string       where;
+
+    where = $sformatf("offset %0d, phase %0d, block %s", planned, phase, (mode == 1) ? "running" : "stopped");
+    wait_core_ready();
+    check(!commit_pending, $sformatf("%s: commit pending before the trial", where));
+    swaps_before  = swap_count;
+    steps_before  = step_count;
+    pulses_before = commit_pulses;
+    bank_before   = active_bank;
+
+    // First commit, which also times the path from the bus to commit_request
+    hclk_cycles(1);
+    entry = $time - 1;
+    push(1'b1, 16'h0014, 32'd1);
+    run();
+    check(!sequence_list[0].resp, $sformatf("%s: first COMMIT.GO ended with ERROR", where));
+    sequence_list.delete();
+    rise_cycles = int'((request_rise_time - entry) / time'(HCLK_PERIOD));
+    edge_delay  = request_cycle - request_edge;
+    push(1'b0, 16'h0008);
+    go();
+    check(!sequence_list[0].resp && sequence_list[0].rdata[2] && (sequence_list[0].rdata[3] == bank_before),
+          $sformatf("%s: STATUS %h after the first commit", where, sequence_list[0].rdata));
+    sequence_list.delete();
+
+    // Second commit about 90 core cycles later, in an hclk cycle that gives
+    // the planned phase. While running, the cycle must also put the swap on
+    // lane 0's control-word read.
+    while (core_cycle < request_cycle + 86 + random_below(8)) hclk_cycles(1);
+    guard = 0;
+    forever begin
+      predicted = predict_request(rise_cycles, edge_delay);
+      if ((request_phase(rise_cycles) == phase)
+          && ((mode == 0) || (((frame_cycle + int'(predicted) + planned - int'(core_cycle)) % FRAME_CYCLES) == 0))) break;
+      if (guard == 1000) break;
+      hclk_cycles(1);
+      guard++;
+    end
+    check(guard < 1000, $sformatf("%s: no hclk cycle fits the plan", where));
+    target = predicted + planned;
+    if (mode == 1) target -= 1 + random_below(3);
+
+    word = int'(random_below(128));
+    push(1'b1, 16'h0014, 32'd1);
+    push(1'b1, 16'h1000 + 16'(word * 8), pattern(word, planned + 20));
+    push(1'b0, 16'h0008);
+    fork
+      run();
+      strobe_at(target);
+    join
+    second = sequence_list[0];
+    shadow = sequence_list[1];
+    status = sequence_list[2];
+    sequence_list.delete();
+    core_cycles(4);
+
+    // Offset of the swap from the cycle of the second commit_request
+    check(request_cycle == predicted, $sformatf("%s: commit_request in cycle %0d, predicted %0d", where,
+                                                request_cycle, predicted));
+    check(swap_count == swaps_before + 1, $sformatf("%s: %0d swaps, expected one", where, swap_count - swaps_before));
+    reached  = int'(swap_cycle) - int'(request_cycle);
+    absorbed = (reached >= 0);
+    check(reached == planned, $sformatf("%s: swap reached offset %0d", where, reached));
+    if ((reached >= FIRST_OFFSET) && (reached < FIRST_OFFSET + OFFSETS)) begin
+      offset_reached[mode][reached - FIRST_OFFSET]++;
+    end
+
+    // The second COMMIT.GO, and what the core made of it
+    check(!second.resp && (second.waits >= 4) && (second.waits <= BRIDGE_TIMEOUT),
+          $sformatf("%s: second COMMIT.GO resp %0d after %0d wait states", where, second.resp, second.waits));
+    check(commit_pulses == pulses_before + 2, $sformatf("%s: %0d commit pulses for two COMMIT.GO writes", where,
+                                                        commit_pulses - pulses_before));
+    check(step_count == steps_before + (absorbed ? 1 : 2),
+          $sformatf("%s: %0d commit steps, expected %0d", where, step_count - steps_before, absorbed ? 1 : 2));
+    check(commit_pending == !absorbed, $sformatf("%s: commit pending %0d after the second commit", where,
+                                                 commit_pending));
+
+    // The shadow write is sampled with the end of the second COMMIT.GO. An
+    // absorbed GO belongs to the commit that has just swapped, so within the
+    // synchronizer window either answer is allowed.
+    if (!absorbed || (second.end_time < swap_time)) begin
+      check(shadow.resp, $sformatf("%s: shadow write accepted while its commit was pending", where));
+    end else if (second.end_time >= swap_time + time'(SYNC_WINDOW)) begin
+      check(!shadow.resp, $sformatf("%s: shadow write refused %0d ps after the swap", where,
+                                    second.end_time - swap_time));
+    end else begin
+      window_cases++;
+    end
+    if (!shadow.resp) model_write(shadow.addr, shadow.wdata);
+
+    check(!status.resp && (status.rdata[2] == !absorbed) && (status.rdata[3] != bank_before)
+          && (status.rdata == model_read(16'h0008)),
+          $sformatf("%s: STATUS %h after the second commit", where, status.rdata));
+    status_ref = status_ref | 2'b01;
+
+    // A commit started after the swap takes the next strobe
+    if (!absorbed) begin
+      core_cycles(36);
+      strobe();
+      core_cycles((mode == 1) ? FRAME_CYCLES + 2 : 2);
+      check((swap_count == swaps_before + 2) && !commit_pending && (active_bank == bank_before),
+            $sformatf("%s: the second commit did not swap at a later strobe", where));
+    end
+    write_okay(16'h001C, 32'd1);
+  endtask
+
+  task automatic test_commit_swap_offsets();
+    string counts [2];
+
+    for (int mode = 0; mode < 2; mode++) begin
+      @(posedge core_clk);
+      #1;
+      running = (mode == 1);
+      for (int phase = 0; phase < PHASES; phase++) begin
+        for (int i = 0; i < OFFSETS; i++) second_commit(mode, FIRST_OFFSET + i, phase);
+      end
+      @(posedge core_clk);
+      #1;
+      running = 1'b0;
+    end
+
+    for (int mode = 0; mode < 2; mode++) begin
+      counts[mode] = "";
+      for (int i = 0; i < OFFSETS; i++) begin
+        check(offset_reached[mode][i] > 0, $sformatf("offset %0d never reached with the block %s", FIRST_OFFSET + i,
+                                                     (mode == 1) ? "running" : "stopped"));
+        counts[mode] = {counts[mode], $sformatf(" %0d", offset_reached[mode][i])};
+      end
+    end
+    $display("second commit at swap offsets %0d to %0d: stopped%s, running%s, %0d shadow writes in the window",
+             FIRST_OFFSET, FIRST_OFFSET + OFFSETS - 1, counts[0], counts[1], window_cases);
   endtask
 
   task automatic test_core_reset_during();
@@ -1805,12 +2133,14 @@ module control_tb;
     test_registers();
     test_error_register();
     test_interrupt();
+    test_saturation();
     test_unmapped();
     test_idle_busy();
     test_profiles();
     test_coefficients();
     test_ramp();
     test_commit();
+    test_commit_swap_offsets();
     test_core_reset_during();
     test_core_reset_release();
     test_timeout();
