@@ -16,7 +16,7 @@ ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco13
 # Release 1.3's commit, whose flow rebuilds its layout exactly
 RELEASE_COMMIT := 0078044
 
-.PHONY: eco eco-base eco-proof eco-signoff
+.PHONY: eco eco-base eco-proof eco-checks eco-signoff
 
 # ============================================================================
 # Release 1.3's layout
@@ -81,6 +81,15 @@ eco-proof: eco
 	ODB_FILE=$(CURDIR)/$(ECO_RESULTS)/6_final.odb VERILOG_FILE=$(CURDIR)/$(ECO_EQUIV)/netlist/netlist.v \
 	  $(PNR_RUN) flow/export_netlist.tcl > $(ECO_BUILD)/export_netlist.log 2>&1
 	$(call prove,$(ECO_EQUIV),equiv_layout.yaml,$(CLOCKS),$(ECO_LIBS))
+
+# The project's own checks of the changed layout, each run also after one
+# has failed. The spare check is left out, because the used spares drive
+# nets, and the floorplan check, because the change has no placement.
+ECO_CHECKS := clock-check gray-bus slvt-share placed-cells fourstate scan-shift
+
+eco-checks: eco
+	$(MAKE) --no-print-directory -k -f tools/checks.mk $(ECO_CHECKS) \
+	  RESULTS=$(ECO_RESULTS) CHECK_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v CHECKS_DIR=$(ECO_BUILD)/checks
 
 eco-signoff: eco
 	signoff run $(ECO_DIR)/delavan_duc_eco.toml -j 4 --out build/signoff/eco13

@@ -50,13 +50,16 @@ spare_c37_oai22_0     Y    eco_write_data0_n
 spare_c37_inv_2       A    eco_write_data0_n
 spare_c37_inv_2       Y    eco_write_data0
 u_ahb.bridge_wdata[0]$_DFFE_PP_  D  eco_write_data0
-# Completion on the answer in place of the count at the acknowledge (c37)
+# Completion on the answer in place of the count at the acknowledge (c37),
+# with a delay cell for the hold of the short path from the answer bit
 spare_c37_inv_0       A    _000001_
 spare_c37_inv_0       Y    eco_write_data0_q
 spare_c37_ao22_0      A1   _037913_
 spare_c37_ao22_0      A2   _037913_
 spare_c37_ao22_0      B1   _022249_
-spare_c37_ao22_0      B2   eco_write_data0_q
+spare_c37_delay_0     A    eco_write_data0_q
+spare_c37_delay_0     Y    eco_write_data0_late
+spare_c37_ao22_0      B2   eco_write_data0_late
 spare_c37_ao22_0      Y    eco_pending_n
 _096476_              B    eco_pending_n
 _096679_              B2   eco_pending_n
