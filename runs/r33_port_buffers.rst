@@ -24,7 +24,7 @@ route ECO                         ECO)            hold cell)
 Grid points moved                 19              22 (wider
                                                   clusters)
 Sign-off hold at FF               -0.9 ps         +9.1 ps
-Sign-off ``port_buffers``         ``lane_rst_n3`` pass
+Sign-off ``port_buffers``         lane_rst_n3     pass
 ================================  ==============  ==============
 
 The sign-off (the whole command on four jobs) passed 27 checks, with
