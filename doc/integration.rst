@@ -14,14 +14,16 @@ abstract LEF, routed netlist, parasitics, a timing model for each of the SS,
 FF and TT corners, and the constraints of the ``func`` and ``shift`` modes.
 ``make handoff`` builds every view from the final database into
 ``build/flow/handoff``, beside the Gray-bus and latency-sweep reports.
-Release 1.3 (commit 0078044, release run 36) is the signed-off block, a
-full-layer revision with release 1.2's saturation flags and spare cells
-(section 11). Release 1.2 (commit 0e5aec6, run 29), the clock-gated
+Release 1.4 (commit 56fcd82, release run 39) is the signed-off block,
+release 1.3 with the commit answer of the register bridge and a layout of
+its own (section 12). Release 1.3 (commit 0078044, run 36), a full-layer
+revision with release 1.2's saturation flags and spare cells (section
+11), release 1.2 (commit 0e5aec6, run 29), the clock-gated
 release 1.1 (commit bfc48f9, run 26) and release 1.0 (commit 6297aa5, runs
 11 and 13) came before it. Sections 1 to 9 give release 1.1's figures,
 from the clean-checkout ``make signoff`` of run 25 (commit f869b24), whose
 layout, tables and sign-off figures run 26 rebuilt unchanged, unless
-another release is named; sections 10 and 11 give what changed since.
+another release is named; sections 10 to 12 give what changed since.
 
 The die is 217.08 by 144.72 um (31,416 um2) in release 1.1 and was 220.32 by
 146.88 um (32,361 um2) in release 1.0, with the core 1.08 um inside it.
@@ -413,4 +415,69 @@ Scan out          hold   52.6      23.9      52.6      23.9
 
 ``scan_en`` reaches every clock gate's test enable within one shift period
 with +3,550.0 ps to spare at SS on run 35's layout (section 7).
+
+12 Release 1.4
+==============
+
+Release 1.4 mends the completion of a ``COMMIT.GO`` write (specification,
+section 11.2). A second ``COMMIT.GO`` that meets a pending commit is
+absorbed and ends with OKAY, also when the swap falls within an hclk cycle
+of it. In release 1.3 that write ended with ERROR after 64 wait states, and
+a driver that retried it started a new commit. Ports,
+pins, outline, registers and interface budgets are release 1.3's. The
+layout is built again from synthesis, so every hand-off view comes from its
+own final layout, and a top that used release 1.3's views must take them
+again.
+
+The spare cells stand as in release 1.3, by the same plan, and none is
+used. The scan chains were stitched again, as the table gives (from the
+own scan-shift check on release 1.4's final netlist). The hclk chains hold
+61 flops and invert, the lane chains 26 and do not, as before.
+
+=======  ===========  ===========  ===========  ===========
+Chain    Release 1.3  Release 1.4  Inverts in   Inverts in
+         flops        flops        1.3          1.4
+=======  ===========  ===========  ===========  ===========
+0        1,011        1,010        yes          no
+1 to 10  1,011        1,011        yes          yes
+11       1,011        1,012        yes          no
+12       1,012        1,012        no           no
+13       1,012        1,012        no           no
+14       1,012        1,012        no           no
+15       1,008        1,007        no           yes
+=======  ===========  ===========  ===========  ===========
+
+Test patterns of release 1.3 therefore do not serve release 1.4. A full
+load still takes 1,012 shift cycles.
+
+The worst slack inside the block is +19.1 ps at SS in ``func`` (+99.4 ps
+in ``shift``) and the worst hold slack +7.4 ps at FF, from the release run
+39's sign-off. The table gives the worst slack at each interface, in ps,
+under the project's constraints with ideal input edges, as the hand-off's
+constraint check of run 39 timed them.
+
+================  =====  ========  ========  ========  ========
+Interface         Check  func SS   func FF   shift SS  shift FF
+================  =====  ========  ========  ========  ========
+Lanes in          setup  4,816.6   5,851.4   2,744.7   3,785.9
+Lanes in          hold   727.8     386.0     359.2     8.1
+Frame strobe in   setup  224.6     357.5     4,720.6   4,853.5
+Frame strobe in   hold   115.2     27.0      115.2     27.0
+Antenna out       setup  250.8     394.4     4,706.8   4,850.4
+Antenna out       hold   79.4      28.7      79.4      28.7
+AHB in            setup  819.2     1,389.8   3,819.2   4,389.8
+AHB in            hold   142.1     7.6       142.1     7.6
+AHB out           setup  1,300.4   1,605.1   4,300.4   4,605.1
+AHB out           hold   143.6     9.6       143.6     9.6
+Scan in           setup  169.1     306.3     3,669.4   4,234.5
+Scan in           hold   41.6      6.7       41.6      6.7
+Scan out          setup  161.0     285.9     3,729.3   4,261.8
+Scan out          hold   111.3     6.2       111.3     6.2
+================  =====  ========  ========  ========  ========
+
+The lane inputs keep 8.1 ps of hold in ``shift`` at FF with ideal edges,
+against 30.5 ps in release 1.3, and a real driver only adds to that
+(section 5). ``scan_en`` reaches every clock gate's
+test enable within one shift period with +3,750.8 ps to spare at SS
+(section 7).
 

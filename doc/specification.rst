@@ -1387,6 +1387,12 @@ path bypasses the macros. Unused spares have no observable output, so
 their faults count as untestable, and scan coverage is given over the
 functional cells.
 
+The procedure has been carried out once, for the commit answer of section
+11.2 on release 1.3's layout, with 15 spares of two clusters and no cell
+moved (run 38). A spare that has no connection at all, such as an unused
+TIEHI, is best left unused, because a check that compares netlists can
+take it for a cell that the change adds.
+
 20.5 Cost
 ---------
 
@@ -1405,3 +1411,11 @@ Leakage, TT                      1.3 uW
 Leakage, SS                      12.7 uW
 Switching                        none while unused (inputs tied)
 ===============================  ======================================
+
+21 Release 1.4
+==============
+
+Release 1.4 adds the commit answer of the register bridge (section 11.2)
+to release 1.3's function and changes nothing else. Its layout is built
+again from synthesis, on release 1.3's floorplan, outline and spare plan,
+so its spares stand where the plan puts them and none is used.

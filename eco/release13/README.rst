@@ -12,12 +12,13 @@ Metal-only change of release 1.3
 This folder makes the commit answer of the register bridge (Delavan-DUC
 specification, section 11.2) on release 1.3's routed layout, in the metal
 layers alone, with the spare cells of that release (section 20). It takes
-the layout that make builds at release 1.3's commit, 0078044, rewires 16
+the layout that make builds at release 1.3's commit, 0078044, rewires 15
 spares of two clusters, routes the changed nets again and writes the final
 views. It is not part of the project's build, its CI or its releases: the
-release that carries the change is built again from synthesis. The scripts
-ran at the commit that added this folder, and ``make -f
-eco/release13/eco.mk`` runs them there.
+release that carries the change is built again from synthesis. The
+scripts are those of commit c7f5fcb, at which run 38 ran them, and ``make
+-f eco/release13/eco.mk`` runs them from a checkout of it or of a later
+commit of main.
 
 The change has four parts. The table gives each with its spares.
 
@@ -26,11 +27,11 @@ Part                                   Cluster   Spares
 =====================================  ========  =========================================
 ``COMMIT.GO`` acts in the write's      c56       INVx2 on the old register's data input,
 cycle in the context manager                     which the commit logic then reads
-Answer of the write into bridge read   c56       2 NAND2, NOR2, AO22, TIEHI
+Answer of the write into bridge read   c56       2 NAND2, NOR2, AO22
 data bit 0
 Answer taken into the slave's data     c37       2 NAND2, NOR2, AOI22, OAI22, 2 INVx2
 register bit 0 with the acknowledge
-Completion on the answer in place of   c37       INVx2, AO22, TIEHI
+Completion on the answer in place of   c37       INVx2, AO22, HB2 (hold delay)
 the count at the acknowledge
 =====================================  ========  =========================================
 
