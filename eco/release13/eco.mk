@@ -23,7 +23,7 @@ RELEASE_COMMIT := 0078044
 # ============================================================================
 
 # Built in a clone at the release's commit, and held to the release run's
-# final DEF and netlist
+# final DEF and netlist, whose sums were committed after the release
 $(ECO_BUILD)/6_final.odb:
 	rm -rf $(ECO_BUILD)/base
 	mkdir -p $(ECO_BUILD)
@@ -32,7 +32,7 @@ $(ECO_BUILD)/6_final.odb:
 	mkdir -p $(ECO_BUILD)/base/build
 	$(MAKE) --no-print-directory -C $(ECO_BUILD)/base gds > $(ECO_BUILD)/base.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/base.log; exit 1; }
-	cd $(ECO_BUILD)/base && sha256sum --check runs/r36_release.sha256
+	cd $(ECO_BUILD)/base && sha256sum --check $(CURDIR)/runs/r36_release.sha256
 	cp $(ECO_BUILD)/base/build/flow/results/asap7/$(DESIGN)/base/6_final.odb \
 	   $(ECO_BUILD)/base/build/flow/results/asap7/$(DESIGN)/base/6_final.def \
 	   $(ECO_BUILD)/base/build/flow/results/asap7/$(DESIGN)/base/5_route.sdc $(ECO_BUILD)/
