@@ -60,8 +60,9 @@ $(ECO_RESULTS)/6_final.def: $(ECO_BUILD)/6_final.odb $(ECO_DIR)/eco.tcl $(ECO_DI
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds > $(ECO_BUILD)/finish.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
 
-# The synthesized netlist of the current RTL is the change's reference
-eco: $(ECO_RESULTS)/6_final.def $(RESULTS)/1_2_yosys.v
+# The synthesized netlist of the current RTL is the change's reference, and
+# the proof reads it from the flow's first database
+eco: $(ECO_RESULTS)/6_final.def $(RESULTS)/2_floorplan.odb
 
 # ============================================================================
 # Proof and sign-off
