@@ -16,9 +16,10 @@ the layout that make builds at release 1.3's commit, 0078044, rewires 15
 spares of two clusters, routes the changed nets again and writes the final
 views. It is not part of the project's build, its CI or its releases: the
 release that carries the change is built again from synthesis. The
-scripts are those of commit c7f5fcb, at which run 38 ran them, and ``make
--f eco/release13/eco.mk`` runs them from a checkout of it or of a later
-commit of main.
+scripts run at commit 4e21cad: a clean clone of it rebuilt release 1.3's
+layout, made the change and proved it, with the final DEF of run 38, whose
+sign-off ran at c7f5fcb with the same ``eco.tcl``, ``patch.txt`` and
+configuration.
 
 The change has four parts. The table gives each with its spares.
 
