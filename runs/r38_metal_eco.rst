@@ -53,19 +53,50 @@ with the cluster's HB2 spare.
 Try e is the result. ``make -f eco/release13/eco.mk eco-proof`` routed the
 35 changed nets in two rounds (7 markers after the first, none after the
 second), in about 3 minutes on four threads, and proved the netlist equal
-to the synthesis of the current RTL. The partial sign-off on two jobs
-gave::
+to the synthesis of the current RTL. A clean clone of 4e21cad rebuilt
+release 1.3's layout (equal to the release run's sums) and the change,
+with the same final DEF (``da618f63...``), and proved it again.
 
-    PASS  frozen       7 of 7 items passed, 111 s
-    PASS  electrical   13 of 13 items passed, 642 s
-    PASS  parasitics   3 of 3 items passed, 643 s
-    PASS  slack        42 of 42 items passed, 645 s
+The whole sign-off of the change (``delavan_duc_eco.toml``, four jobs, at
+c7f5fcb) passed 28 checks in 2,342 s and failed the record check alone,
+since ``runs/signoff.csv`` held no row for the configuration. A second
+run with ``--record`` passed whole in 2,277 s (SIGNOFF PASS, 28 checks),
+with the record check not applicable, because it wrote the configuration's
+16 figures to ``runs/signoff.csv``. Lines of the first run's report::
 
-Its worst setup path is release 1.3's (+19.3 ps at SS, a MAC's product
-adder) and its worst hold path too (+9.1 ps at FF). The answer's path to
-``commit_wait`` holds with +9.3 ps.
+    PASS  frozen       7 of 7 items passed, 209 s
+    PASS  equiv        6 of 6 items passed, 646 s
+    PASS  slack        42 of 42 items passed, 1025 s
+    PASS  gatesim      24 of 24 items passed, 1930 s
+    PASS  drc          3 of 3 items passed, 2153 s
+    PASS  goals        11 of 11 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
 
-The own scan-shift check simulates every chain without a fault, and fails
+The table compares the change with release 1.3 (run 36).
+
+================================  ==============  ==============
+Figure                            Run 36          Run 38
+================================  ==============  ==============
+Setup at SS, func                 +19.3 ps        +19.3 ps
+Hold at FF, both modes            +9.1 ps         +9.1 ps
+Cells added, removed, resized,    \-              0, 0, 0, 0
+moved
+Nets rerouted                     \-              422
+Power at TT, sustained window     111.32 mW       111.30 mW
+IR drop, worse rail               1.41%           1.41%
+Spares used                       none            15 of 1,071
+================================  ==============  ==============
+
+The router rerouted 422 nets for the 35 that the change touched; the
+others are neighbours whose wires it moved aside. The worst
+setup path is release 1.3's (a MAC's product adder) and so is the worst
+hold path; the answer's path to ``commit_wait`` holds with +9.3 ps.
+
+``make -f eco/release13/eco.mk eco-checks`` ran the own checks on the
+changed layout: clock skew and insertion, the Gray buses, the SLVT share,
+the size with the spare count, and the four-state simulation pass. The
+spare check and the floorplan check do not apply to the change. The own
+scan-shift check simulates every chain without a fault, and fails
 by its count: the old ``commit_request`` register, which the change leaves
 without a functional load, is on no chain. Chain 0 holds 1,010 flops and no
 longer inverts.

@@ -13,7 +13,7 @@ the sign-off command's (run 04's hold figure is the shift mode's worst, those of
 the later runs the worst of both modes at FF, and their DRC counts the
 deck's markers beyond a stock block's). Run 13 made release 1.0, run 26
 release 1.1, run 29 release 1.2, run 36 release 1.3 and run 39 release 1.4. From run 31 on, the
-cells include the spare cells and their ties. Run 38's figures are its partial sign-off's.
+cells include the spare cells and their ties.
 
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
 Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells       Note
@@ -55,6 +55,6 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 35   10          sign-off   +19.3      0        +9.1     n/a         0    84,145      scan_en slew repaired; partial sign-off
 36   10          sign-off   +19.3      0        +9.1     n/a         0    84,145      make release passes: release 1.3
 37   10          sign-off   +19.1      0        +7.4     n/a         0    84,131      commit answer, new layout: PASS
-38   10          sign-off   +19.3      0        +9.1     n/a         n/a  84,145      metal-only change of 1.3, 15 spares
+38   10          sign-off   +19.3      0        +9.1     n/a         0    84,145      metal-only change of 1.3: PASS
 39   10          sign-off   +19.1      0        +7.4     n/a         0    84,131      make release passes: release 1.4
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================

@@ -75,4 +75,10 @@ and its goals allow no added, removed, resized or moved cell.
 3 Result
 ========
 
-Run 38 (runs/r38_metal_eco.rst) gives the figures.
+The change passed its sign-off configuration whole (SIGNOFF PASS, 28
+checks, run 38): no cell of release 1.3 added, removed, resized or moved,
+the base layers, fill and clock tree unchanged, the netlist equal to the
+current RTL's synthesis, setup +19.3 ps at SS and hold +9.1 ps at FF, as
+in release 1.3. The own checks of ``eco-checks`` pass but the scan-shift
+check, which counts the old ``commit_request`` register on no chain; every
+chain shifts. ``runs/r38_metal_eco.rst`` gives the tries and figures.
