@@ -276,8 +276,8 @@ a constant of the design (section 8.2). If ``LATENCY`` is below
 ``FIXED_DELAY`` the release does not happen, ``ERROR.LATENCY`` is set, and
 the block stays armed.
 
-During the release delay ``STATUS.ARMED`` and ``STATUS.RUNNING`` are both 0,
-and ``CONTROL.STOP`` cancels the release. When the readers start, every lane
+During the release delay ``STATUS.ARMED`` is 0 and ``STATUS.RUNNING`` keeps
+its value, and ``CONTROL.STOP`` cancels the release. When the readers start, every lane
 whose ``lane_ready`` the core sees set in cycle S + D + 2 joins. Each reader
 starts at address 0, with the wrap bit of the lane's synchronized write
 pointer, so that the fill level counts from the marker's own pointer. A
@@ -694,8 +694,8 @@ with OKAY like any other.
 
 ``irq`` is high while any bit of ``ERROR`` or ``IRQ_STATUS`` is set whose
 enable bit in ``IRQ_ENABLE`` is set. It is a level on ``hclk``, synchronized
-from the core. ``irq`` is low during ``hresetn`` and in the first hclk cycle
-after it.
+from the core. ``irq`` is low during ``hresetn`` and in the first two hclk
+cycles after it.
 
 13 Floorplan
 ============
