@@ -277,17 +277,17 @@ a constant of the design (section 8.2). If ``LATENCY`` is below
 the block stays armed.
 
 During the release delay ``STATUS.ARMED`` is 0 and ``STATUS.RUNNING`` keeps
-its value, and ``CONTROL.STOP`` cancels the release. When the readers start, every lane
-whose ``lane_ready`` the core sees set in cycle S + D + 2 joins. Each reader
-starts at address 0, with the wrap bit of the lane's synchronized write
-pointer, so that the fill level counts from the marker's own pointer. A
-fill level below 64 has no carry into the wrap bit, so this is exact for
-every multiframe length. The fill level of each lane at the release (words
-written and not read) is stored in ``FILL[n]``, so that software can centre
-the release delay. The release must follow the latest lane's marker by at
-least 4 words and precede the earliest overwrite by at least 4 words. The
-64-word buffer holds 694 ns, which leaves more than 500 ns of window around
-40 ns of lane skew.
+its value, and ``CONTROL.STOP`` cancels the release. When the readers start,
+every lane whose ``lane_ready`` the core sees set in cycle S + D + 2 joins.
+Each reader starts at address 0, with the wrap bit of the lane's
+synchronized write pointer, so that the fill level counts from the marker's
+own pointer. A fill level below 64 has no carry into the wrap bit, so this
+is exact for every multiframe length. The fill level of each lane at the
+release (words written and not read) is stored in ``FILL[n]``, so that
+software can centre the release delay. The release must follow the latest
+lane's marker by at least 4 words and precede the earliest overwrite by at
+least 4 words. The 64-word buffer holds 694 ns, which leaves more than
+500 ns of window around 40 ns of lane skew.
 
 The readers count core cycles in a basic-frame counter (0 to 35) and a frame
 counter (0 to the multiframe length minus 1). Cycle 0 of frame 0 is the read
