@@ -407,6 +407,7 @@ module delavan_duc #(
   duc_engine #(.MAC_COUNT(MAC_COUNT)) u_engine (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .release_pulse     (release_pulse),
     .gain_valid        (gain_valid),
     .gain_carrier      (gain_carrier),
     .gain_new          (gain_new),

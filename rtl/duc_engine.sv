@@ -8,6 +8,9 @@ module duc_engine #(
   input  logic        clk,
   input  logic        rst_n,
 
+  // Release of the readers, in the cycle of lane 0's marker read
+  input  logic        release_pulse,
+
   // Gain stream
   input  logic        gain_valid,
   input  logic [2:0]  gain_carrier,
@@ -68,6 +71,11 @@ module duc_engine #(
   localparam int START_LIMIT   = RELEASE_DELAY - 1 - JOB_LATENCY;
   localparam int HISTORY_TAPS  = 20;
 
+  // A release cancels every job in flight one cycle after the earlier run's
+  // last entry can have issued its second job. The new run's first entry
+  // comes with a sample read at least 12 cycles after the release.
+  localparam int CANCEL_DELAY  = ENTRY_DELAY + 1;
+
   logic [1:0] cycle_phase;
 
   always_ff @(posedge clk) begin
@@ -77,6 +85,23 @@ module duc_engine #(
       cycle_phase <= cycle_phase + 2'd1;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Cancel at a release
+  // --------------------------------------------------------------------------
+
+  logic [CANCEL_DELAY-1:0] release_line;
+  logic                    cancel_all;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_line <= '0;
+    end else begin
+      release_line <= {release_line[CANCEL_DELAY-2:0], release_pulse};
+    end
+  end
+
+  assign cancel_all = release_line[CANCEL_DELAY-1];
 
   // --------------------------------------------------------------------------
   // Carrier state
@@ -670,8 +695,7 @@ module duc_engine #(
       .issue_zero_taps    (issue_zero_taps),
       .issue_history_word (issue_history_word),
       .issue_coef_word    (issue_coef_word),
-      .cancel             (gain_valid && gain_restart),
-      .cancel_carrier     (gain_carrier),
+      .cancel             (cancel_all),
       .offer              (mac_offer[m]),
       .history_read       (mac_history_read[m]),
       .history_carrier    (mac_history_carrier[m]),
@@ -706,6 +730,7 @@ module duc_engine #(
     .issue_carrier      (issue_carrier),
     .issue_parity       (issue_phase[0]),
     .issue_index        (issue_index),
+    .cancel_all         (cancel_all),
     .mac_value          (mac_result_value),
     .cf_valid           (cf_valid),
     .cf_carrier         (cf_carrier),

@@ -22,6 +22,9 @@ module duc_engine_output #(
   input  logic                       issue_parity,
   input  logic [3:0]                 issue_index,
 
+  // Cancel of every job at a release
+  input  logic                       cancel_all,
+
   // MAC results
   input  logic [MAC_COUNT-1:0][31:0] mac_value,
 
@@ -45,22 +48,32 @@ module duc_engine_output #(
 
   // Each carrier has one slot per parity. A slot names the MAC whose result
   // register holds its value, which stays there until that MAC's next result.
+  // A cancel voids the slots of the entries that came before it: they still
+  // leave, carrying zero, and set no drop error.
   logic [7:0][5:0]      release_count;
   logic [7:0][2:0]      slot_tags;
   logic [7:0][1:0][3:0] slot_index;
   logic [7:0][1:0]      slot_issued;
+  logic [7:0]           slot_void;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_count <= '0;
       slot_issued   <= '0;
+      slot_void     <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
         if (entry_valid && (entry_carrier == 3'(c))) begin
           release_count[c] <= 6'(RELEASE_DELAY);
           slot_issued[c]   <= 2'b00;
-        end else if (release_count[c] != 6'd0) begin
-          release_count[c] <= release_count[c] - 6'd1;
+          slot_void[c]     <= 1'b0;
+        end else begin
+          if (release_count[c] != 6'd0) begin
+            release_count[c] <= release_count[c] - 6'd1;
+          end
+          if (cancel_all) begin
+            slot_void[c] <= 1'b1;
+          end
         end
       end
       if (issue_valid) begin
@@ -103,10 +116,12 @@ module duc_engine_output #(
 
   logic [3:0]  release_index;
   logic        release_issued;
+  logic        release_void;
   logic [31:0] release_value;
 
   assign release_index  = slot_index[release_carrier][release_odd];
   assign release_issued = slot_issued[release_carrier][release_odd];
+  assign release_void   = slot_void[release_carrier];
 
   // The index field reaches 15, so the results are padded with zeros beyond
   // MAC_COUNT. A plain read past the array would give an unknown value.
@@ -127,7 +142,7 @@ module duc_engine_output #(
       err_drop <= 1'b0;
     end else begin
       cf_valid <= release_any;
-      err_drop <= release_any && !release_issued;
+      err_drop <= release_any && !release_issued && !release_void;
     end
   end
 
@@ -145,7 +160,7 @@ module duc_engine_output #(
 
   always_ff @(posedge release_clk) begin
     cf_carrier   <= release_carrier;
-    {cf_i, cf_q} <= release_issued ? release_value : 32'd0;
+    {cf_i, cf_q} <= (release_issued && !release_void) ? release_value : 32'd0;
   end
 
   always_ff @(posedge clk) begin

@@ -18,7 +18,6 @@ module duc_mac #(
   input  logic [5:0]       issue_history_word,
   input  logic [5:0]       issue_coef_word,
   input  logic             cancel,
-  input  logic [2:0]       cancel_carrier,
   output logic [4:0]       offer,
 
   // History read
@@ -79,12 +78,10 @@ module duc_mac #(
   logic [5:0] pending_coef_word;
   logic       pending_parity;
   logic [4:0] pending_zero_taps;
-  logic       pending_cancel;
   logic       pending_to_read;
   logic       pending_enable;
   logic       pending_clk;
 
-  assign pending_cancel  = cancel && (cancel_carrier == pending_carrier);
   assign pending_to_read = pending_valid && (pending_left == 5'd5);
 
   always_ff @(posedge clk) begin
@@ -96,15 +93,18 @@ module duc_mac #(
       if (issue) begin
         pending_valid <= 1'b1;
         pending_left  <= issue_delay - 5'd1;
-      end else if (pending_cancel || (pending_left == 5'd1)) begin
+      end else if (cancel || (pending_left == 5'd1)) begin
         pending_valid <= 1'b0;
       end else if (pending_valid) begin
         pending_left <= pending_left - 5'd1;
       end
 
-      // Cycles until the running job's last tap is done
+      // Cycles until the running job's last tap is done. A cancel frees the
+      // MAC at once.
       if (issue) begin
         free_count <= issue_delay + 5'd19;
+      end else if (cancel) begin
+        free_count <= 5'd0;
       end else if (free_count != 5'd0) begin
         free_count <= free_count - 5'd1;
       end
@@ -144,10 +144,8 @@ module duc_mac #(
   logic [3:0] history_left;
   logic [2:0] coef_left;
   logic [4:0] read_zero_left;
-  logic       read_cancel;
 
-  assign read_load   = (issue && (issue_delay <= 5'd5)) || (pending_to_read && !pending_cancel);
-  assign read_cancel = cancel && (cancel_carrier == read_carrier);
+  assign read_load   = (issue && (issue_delay <= 5'd5)) || (pending_to_read && !cancel);
 
   assign history_read    = (history_left != 4'd0) && (cycle_phase[0] == read_parity);
   assign history_carrier = read_carrier;
@@ -188,7 +186,7 @@ module duc_mac #(
     end else if (read_load) begin
       history_left <= 4'd10;
       coef_left    <= 3'd5;
-    end else if (read_cancel) begin
+    end else if (cancel) begin
       history_left <= 4'd0;
       coef_left    <= 3'd0;
     end else begin
@@ -280,7 +278,7 @@ module duc_mac #(
   logic       history_high_enable;
   logic       history_high_clk;
 
-  assign tap_load  = pending_valid && (pending_left == 5'd1) && !pending_cancel;
+  assign tap_load  = pending_valid && (pending_left == 5'd1) && !cancel;
   assign job_start = tap_active && (tap_count == 5'd0);
 
   always_ff @(posedge clk) begin
@@ -290,6 +288,8 @@ module duc_mac #(
     end else if (tap_load) begin
       tap_active <= 1'b1;
       tap_count  <= 5'd0;
+    end else if (cancel) begin
+      tap_active <= 1'b0;
     end else if (tap_active) begin
       if (tap_count == 5'd19) begin
         tap_active <= 1'b0;

@@ -78,6 +78,7 @@ module engine_bench #(
   duc_engine #(.MAC_COUNT(MAC_COUNT)) dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .release_pulse     (1'b0),
     .gain_valid        (gain_valid),
     .gain_carrier      (gain_carrier),
     .gain_new          (gain_new),

@@ -35,11 +35,21 @@ for module in "${modules[@]}"; do
   rename+="s/\\b${module}\\b/${module}_release10/g;"
 done
 
+# The change of function of release 1.5 (release15_cancel.patch) is applied
+# to the copy before the renaming.
+mkdir -p "$build/release10/rtl" || fail "cannot make $build/release10/rtl"
+for module in "${modules[@]}"; do
+  git -C "$root" show "$release:rtl/$module.sv" > "$build/release10/rtl/$module.sv" \
+    || fail "cannot read rtl/$module.sv of $release"
+done
+patch -s -d "$build/release10" -p1 < "$root/tests/gating/engine/release15_cancel.patch" \
+  || fail "cannot apply tests/gating/engine/release15_cancel.patch"
+
 old_sources=()
 for module in "${modules[@]}"; do
   target=$build/release10/${module}_release10.sv
-  git -C "$root" show "$release:rtl/$module.sv" | sed -e "$rename" > "$target" \
-    || fail "cannot read rtl/$module.sv of $release"
+  sed -e "$rename" "$build/release10/rtl/$module.sv" > "$target" \
+    || fail "cannot rename rtl/$module.sv of $release"
   grep -q "^module ${module}_release10\\b" "$target" || fail "module $module not renamed"
   old_sources+=("$target")
 done

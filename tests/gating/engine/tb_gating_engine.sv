@@ -55,6 +55,7 @@ module tb_gating_engine #(
   // --------------------------------------------------------------------------
 
   logic        rst_n;
+  logic        release_pulse;
   logic        gain_valid;
   logic [2:0]  gain_carrier;
   logic        gain_new;
@@ -100,6 +101,7 @@ module tb_gating_engine #(
   duc_engine_release10 #(.MAC_COUNT(MAC_COUNT)) dut_old (
     .clk               (clk),
     .rst_n             (rst_n),
+    .release_pulse     (release_pulse),
     .gain_valid        (gain_valid),
     .gain_carrier      (gain_carrier),
     .gain_new          (gain_new),
@@ -137,6 +139,7 @@ module tb_gating_engine #(
   duc_engine #(.MAC_COUNT(MAC_COUNT)) dut_new (
     .clk               (clk),
     .rst_n             (rst_n),
+    .release_pulse     (release_pulse),
     .gain_valid        (gain_valid),
     .gain_carrier      (gain_carrier),
     .gain_new          (gain_new),
@@ -188,6 +191,7 @@ module tb_gating_engine #(
   int     reset_left;
   int     count_episodes [3];
   int     count_resets;
+  int     count_releases;
 
   int     carrier_frame [8];
   logic   carrier_ratio [8];
@@ -320,6 +324,10 @@ module tb_gating_engine #(
     coef_read_addr  <= bits[13:8];
     reprime_clear   <= bits[21:14] == 8'd0;
 
+    // Releases, which cancel every job eight cycles later
+    release_pulse   <= bits[33:22] == 12'd0;
+    count_releases  += int'(bits[33:22] == 12'd0);
+
     cycle <= cycle + 1;
   end
 
@@ -337,7 +345,9 @@ module tb_gating_engine #(
   end
 
   initial begin
-    rst_n         = 1'b0;
+    rst_n          = 1'b0;
+    release_pulse  = 1'b0;
+    count_releases = 0;
     cycle         = 0;
     coef_write_en = 1'b0;
   end
@@ -426,17 +436,17 @@ module tb_gating_engine #(
     count_release_enable      += longint'(dut_new.u_output.release_enable);
 
     if (cycle == cycles) begin
-      $display("seed %0d: %0d cycles, %0d stream, %0d random and %0d mixed episodes, %0d resets",
+      $display("seed %0d: %0d cycles, %0d stream, %0d random and %0d mixed episodes, %0d resets, %0d releases",
                seed, cycle, count_episodes[STREAM], count_episodes[RANDOM], count_episodes[MIXED],
-               count_resets);
+               count_resets, count_releases);
       $display("  entries %0d, jobs issued %0d, MAC results %0d, outputs %0d (%0d nonzero), drops %0d, bridge reads %0d",
                count_entries, count_issued, count_results, count_outputs, count_nonzero, count_drops,
                count_acks);
       $display("  enabled cycles: entry %0d, write_data %0d, history_side %0d, coef_side %0d, release %0d",
                count_entry_enable, count_write_data_enable, count_history_side_enable,
                count_coef_side_enable, count_release_enable);
-      if ((count_issued == 0) || (count_nonzero == 0) || (count_resets == 0)) begin
-        $display("FAIL seed %0d: the stimulus issued no job, released no value or applied no reset", seed);
+      if ((count_issued == 0) || (count_nonzero == 0) || (count_resets == 0) || (count_releases == 0)) begin
+        $display("FAIL seed %0d: the stimulus issued no job, released no value, applied no reset or no release", seed);
         $fatal(1, "stimulus too weak");
       end
       $display("PASS seed %0d: %0d cycles without a mismatch", seed, cycle);

@@ -17,13 +17,18 @@ threads=${GATING_THREADS:-2}
 mkdir -p "$build"
 cd "$root"
 
-# Release 1.0 module under its own name
+# Release 1.0 module under its own name,
 reference=$build/duc_mac_release10.sv
 if ! git show "$release:rtl/duc_mac.sv" > "$reference.full"; then
   echo "FAIL cannot read rtl/duc_mac.sv of $release"
   exit 1
 fi
-sed 's/^module duc_mac #(/module duc_mac_release10 #(/' "$reference.full" > "$reference"
+# with the change of function of release 1.5 (release15_cancel.patch)
+if ! patch -s -o "$reference.cancel" "$reference.full" < tests/gating/mac/release15_cancel.patch; then
+  echo "FAIL cannot apply tests/gating/mac/release15_cancel.patch"
+  exit 1
+fi
+sed 's/^module duc_mac #(/module duc_mac_release10 #(/' "$reference.cancel" > "$reference"
 if [ "$(grep -c '^module duc_mac_release10 #(' "$reference")" -ne 1 ]; then
   echo "FAIL module of $release not renamed"
   exit 1

@@ -26,7 +26,6 @@ module tb_gating_mac #(
   logic [5:0]       issue_history_word;
   logic [5:0]       issue_coef_word;
   logic             cancel;
-  logic [2:0]       cancel_carrier;
   logic [7:0][63:0] history_word;
   logic [63:0]      coef_word;
 
@@ -79,7 +78,6 @@ module tb_gating_mac #(
     .issue_history_word (issue_history_word),
     .issue_coef_word    (issue_coef_word),
     .cancel             (cancel),
-    .cancel_carrier     (cancel_carrier),
     .offer              (old_offer),
     .history_read       (old_history_read),
     .history_carrier    (old_history_carrier),
@@ -105,7 +103,6 @@ module tb_gating_mac #(
     .issue_history_word (issue_history_word),
     .issue_coef_word    (issue_coef_word),
     .cancel             (cancel),
-    .cancel_carrier     (cancel_carrier),
     .offer              (new_offer),
     .history_read       (new_history_read),
     .history_carrier    (new_history_carrier),
@@ -230,7 +227,6 @@ module tb_gating_mac #(
       issue_history_word = 6'(next_random());
       issue_coef_word    = 6'(next_random());
       cancel             = (next_random() % 16) == 0;
-      cancel_carrier     = 3'(next_random());
       for (int w = 0; w < 8; w++) history_word[w] = next_random();
       coef_word          = next_random();
 
