@@ -591,6 +591,14 @@ gating-%:
 control-test:
 	bash tests/control/run.sh 1 2 3 4 5
 
+# Releases while running at frame cycles 30 and 33 on a patched copy of the
+# top bench, and the same run on release 1.4's RTL, which must fail
+.PHONY: rearm-test
+
+rearm-test:
+	bash tests/rearm/run.sh
+	bash tests/rearm/run.sh --before
+
 # Every variable and function is defined in one make file only, since make
 # keeps the last definition that it reads.
 make-names:
@@ -604,6 +612,7 @@ make-names:
 ci: make-names
 	$(MAKE) --no-print-directory -j 4 gating-test
 	$(MAKE) --no-print-directory control-test
+	$(MAKE) --no-print-directory rearm-test
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory cases-check saturation-timing saturation-stop-proof
