@@ -578,6 +578,14 @@ gating-%:
 control-test:
 	bash tests/control/run.sh 1 2 3 4 5
 
+# The engine's unit testbench over every cut of a run by a release, at
+# MAC_COUNT 10 to 16, and the same on release 1.4's engine, which must fail
+.PHONY: engine-test
+
+engine-test:
+	$(MAKE) --no-print-directory -C tests/engine rerelease
+	bash tests/engine/before.sh
+
 # Releases while running at frame cycles 30 and 33 on a patched copy of the
 # top bench, and the same run on release 1.4's RTL, which must fail
 .PHONY: rearm-test
@@ -600,6 +608,7 @@ ci: make-names
 	$(MAKE) --no-print-directory -j 4 gating-test
 	$(MAKE) --no-print-directory control-test
 	$(MAKE) --no-print-directory rearm-test
+	$(MAKE) --no-print-directory engine-test
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory cases-check saturation-timing saturation-stop-proof

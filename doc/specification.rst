@@ -428,14 +428,18 @@ that cannot start within 10 cycles of its issue is not issued. It sets
 ``ERROR.DROP``, and its slot carries zero. So the engine feeds halfband 1 at
 16 fixed cycles of each basic frame.
 
-A release cancels every job in flight in cycle S + D + 11, eight cycles
-after lane 0's marker read. By then the earlier run's last entry has issued
-both its jobs, and the new run's first entry, whose sample is read at least
-12 cycles after the marker, has not arrived. Every MAC is free after the
-cancel, so a release while running leaves the engine as a first release
-does, and the new run drops no job at any ``MAC_COUNT`` from 10 to 16. Each
-output of the earlier run that leaves the engine after the cancel carries
-zero, keeps its tags and sets no ``ERROR.DROP``.
+A release cancels every job whose last tap falls after cycle S + D + 11,
+eight cycles after lane 0's marker read. By then the earlier run's last
+entry has issued both its jobs, and the new run's first entry, whose sample
+is read at least 12 cycles after the marker, has not arrived. Every MAC is
+free from the next cycle, so a release while running leaves the engine as a
+first release does, and the new run drops no job at any ``MAC_COUNT`` from
+10 to 16. An output of the earlier run that leaves the engine in cycle
+S + D + 13 or later carries zero, keeps its tags and sets no
+``ERROR.DROP``. A carrier's first entry of the new run restarts its release
+count, so an output of the earlier run that would leave two or more cycles
+after that entry arrives is not sent. These outputs fall in the free
+antenna samples of section 5.2.
 
 6.3 History and coefficient layout
 ----------------------------------
