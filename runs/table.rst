@@ -8,7 +8,7 @@ Run table
 
 Each row is one run of the flow that decided something. Timing is at SS with
 5% OCV, from the flow's own report at the stage reached, except the sign-off
-runs 04, 07, 09, 10, 11, 13, 16, 23, 25, 26, 28, 29, 33, 35, 36, 37, 38 and 39, whose figures are
+runs 04, 07, 09, 10, 11, 13, 16, 23, 25, 26, 28, 29, 33, 35, 36, 37, 38, 39 and 40, whose figures are
 the sign-off command's (run 04's hold figure is the shift mode's worst, those of
 the later runs the worst of both modes at FF, and their DRC counts the
 deck's markers beyond a stock block's). Run 13 made release 1.0, run 26
@@ -57,4 +57,5 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 37   10          sign-off   +19.1      0        +7.4     n/a         0    84,131      commit answer, new layout: PASS
 38   10          sign-off   +19.3      0        +9.1     n/a         0    84,145      metal-only change of 1.3: PASS
 39   10          sign-off   +19.1      0        +7.4     n/a         0    84,131      make release passes: release 1.4
+40   10          sign-off   +17.8      0        +8.0     n/a         0    82,875      release cancel, new layout: PASS
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
