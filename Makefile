@@ -450,16 +450,29 @@ define signoff_all
 	exit $$status
 endef
 
+# Release 1.5's final DEF and netlist, as make rebuilds them, against the
+# release run 41's
+.PHONY: release-1.5-check
+
+release-1.5-check: $(RESULTS)/6_final.def
+	sha256sum --check runs/r41_release.sha256
+
 # The final layout's sign-off and own checks. Every part runs, and any
 # failure fails the target.
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/3_place.def
-	$(call signoff_all,build/signoff/$(DESIGN))
+	status=0; \
+	$(MAKE) --no-print-directory release-1.5-check || status=1; \
+	( $(call signoff_all,build/signoff/$(DESIGN)) ) || status=1; \
+	exit $$status
 
 # The release bars leave nothing open, and the release starts from a clean
 # checkout with every view built.
 release: all
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
-	$(call signoff_all,build/signoff/release,--release)
+	status=0; \
+	$(MAKE) --no-print-directory release-1.5-check || status=1; \
+	( $(call signoff_all,build/signoff/release,--release) ) || status=1; \
+	exit $$status
 
 # ============================================================================
 # Latency sweep

@@ -14,16 +14,17 @@ abstract LEF, routed netlist, parasitics, a timing model for each of the SS,
 FF and TT corners, and the constraints of the ``func`` and ``shift`` modes.
 ``make handoff`` builds every view from the final database into
 ``build/flow/handoff``, beside the Gray-bus and latency-sweep reports.
-Release 1.4 (commit 56fcd82, release run 39) is the signed-off block,
-release 1.3 with the commit answer of the register bridge and a layout of
-its own (section 12). Release 1.3 (commit 0078044, run 36), a full-layer
-revision with release 1.2's saturation flags and spare cells (section
-11), release 1.2 (commit 0e5aec6, run 29), the clock-gated
-release 1.1 (commit bfc48f9, run 26) and release 1.0 (commit 6297aa5, runs
-11 and 13) came before it. Sections 1 to 9 give release 1.1's figures,
+Release 1.5 (commit 5eab2ae, release run 41) is the signed-off block,
+release 1.4 with the engine's cancel at a release and a layout of its own
+(section 13). Release 1.4 (commit 56fcd82, run 39), with the commit answer
+of the register bridge (section 12), release 1.3 (commit 0078044, run 36),
+a full-layer revision with release 1.2's saturation flags and spare cells
+(section 11), release 1.2 (commit 0e5aec6, run 29), the clock-gated release
+1.1 (commit bfc48f9, run 26) and release 1.0 (commit 6297aa5, runs 11 and
+13) came before it. Sections 1 to 9 give release 1.1's figures,
 from the clean-checkout ``make signoff`` of run 25 (commit f869b24), whose
 layout, tables and sign-off figures run 26 rebuilt unchanged, unless
-another release is named; sections 10 to 12 give what changed since.
+another release is named; sections 10 to 13 give what changed since.
 
 The die is 217.08 by 144.72 um (31,416 um2) in release 1.1 and was 220.32 by
 146.88 um (32,361 um2) in release 1.0, with the core 1.08 um inside it.
@@ -481,3 +482,66 @@ against 30.5 ps in release 1.3, and a real driver only adds to that
 test enable within one shift period with +3,750.8 ps to spare at SS
 (section 7).
 
+13 Release 1.5
+==============
+
+Release 1.5 mends a dropped channel-filter job at a release while running
+(specification, section 6.2). At ``MAC_COUNT`` 10 a release whose new
+readers started in some cycles of the earlier run's basic frame could leave
+a job of the new run unissued, which set ``ERROR.DROP`` and zeroed one
+output after the new mark. The engine now cancels every job in flight
+eight cycles after the release, and the earlier run's outputs that leave
+later carry zero, within the free samples before the new mark. A driver
+needs no change. Ports, pins, outline, registers and interface budgets are
+release 1.4's. The layout is built again from synthesis, so every hand-off
+view comes from its own final layout, and a top that used release 1.4's
+views must take them again.
+
+The spare cells stand as in release 1.4, by the same plan, and none is
+used. The scan chains were stitched again, as the table gives (from the
+own scan-shift check on release 1.5's final netlist). The hclk chains hold
+61 flops and invert, the lane chains 26 and do not, as before.
+
+=========  ===========  ===========  ===========  ===========
+Chain      Release 1.4  Release 1.5  Inverts in   Inverts in
+           flops        flops        1.4          1.5
+=========  ===========  ===========  ===========  ===========
+0          1,010        1,011        no           yes
+1 to 10    1,011        1,012        yes          no
+11 to 14   1,012        1,013        no           yes
+15         1,007        1,008        yes          no
+=========  ===========  ===========  ===========  ===========
+
+Test patterns of release 1.4 therefore do not serve release 1.5. A full
+load takes 1,013 shift cycles.
+
+The worst slack inside the block is +17.8 ps at SS in ``func`` (+74.9 ps
+in ``shift``) and the worst hold slack +8.0 ps at FF, from the release run
+41's sign-off. The table gives the worst slack at each interface, in ps,
+under the project's constraints with ideal input edges, as the hand-off's
+constraint check of run 41 timed them (``scripts/interface_slacks.py``
+groups its ports).
+
+================  =====  ========  ========  ========  ========
+Interface         Check  func SS   func FF   shift SS  shift FF
+================  =====  ========  ========  ========  ========
+Lanes in          setup  4,498.7   5,715.0   2,427.1   3,649.2
+Lanes in          hold   768.9     417.8     387.0     31.2
+Frame strobe in   setup  248.0     363.4     4,744.0   4,859.4
+Frame strobe in   hold   69.3      18.6      69.3      18.6
+Antenna out       setup  277.9     397.1     4,733.9   4,853.1
+Antenna out       hold   77.3      31.6      77.3      31.6
+AHB in            setup  809.7     1,389.2   3,809.7   4,389.2
+AHB in            hold   124.8     4.9       124.8     4.9
+AHB out           setup  1,286.7   1,600.0   4,286.7   4,600.0
+AHB out           hold   153.5     16.3      153.5     16.3
+Scan in           setup  175.8     314.5     3,657.2   4,229.8
+Scan in           hold   47.7      11.1      47.7      11.1
+Scan out          setup  178.4     281.7     3,736.7   4,264.6
+Scan out          hold   78.7      29.5      78.7      29.5
+================  =====  ========  ========  ========  ========
+
+The AHB inputs keep 4.9 ps of hold at FF with ideal edges, against 7.6 ps
+in release 1.4, and a real driver only adds to that (section 5).
+``scan_en`` reaches every clock gate's test enable within one shift period
+with +3,236.5 ps to spare at SS (section 7).

@@ -1432,3 +1432,13 @@ Release 1.4 adds the commit answer of the register bridge (section 11.2)
 to release 1.3's function and changes nothing else. Its layout is built
 again from synthesis, on release 1.3's floorplan, outline and spare plan,
 so its spares stand where the plan puts them and none is used.
+
+22 Release 1.5
+==============
+
+Release 1.5 adds the engine's cancel at a release (section 6.2) to release
+1.4's function and changes nothing else. A release while running drops no
+channel-filter job of the new run at any ``MAC_COUNT`` from 10 to 16. Its
+layout is built again from synthesis, on release 1.4's floorplan, outline
+and spare plan, so its spares stand where the plan puts them and none is
+used.

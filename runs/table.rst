@@ -8,11 +8,11 @@ Run table
 
 Each row is one run of the flow that decided something. Timing is at SS with
 5% OCV, from the flow's own report at the stage reached, except the sign-off
-runs 04, 07, 09, 10, 11, 13, 16, 23, 25, 26, 28, 29, 33, 35, 36, 37, 38, 39 and 40, whose figures are
+runs 04, 07, 09, 10, 11, 13, 16, 23, 25, 26, 28, 29, 33, 35, 36, 37, 38, 39, 40 and 41, whose figures are
 the sign-off command's (run 04's hold figure is the shift mode's worst, those of
 the later runs the worst of both modes at FF, and their DRC counts the
 deck's markers beyond a stock block's). Run 13 made release 1.0, run 26
-release 1.1, run 29 release 1.2, run 36 release 1.3 and run 39 release 1.4. From run 31 on, the
+release 1.1, run 29 release 1.2, run 36 release 1.3, run 39 release 1.4 and run 41 release 1.5. From run 31 on, the
 cells include the spare cells and their ties.
 
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
@@ -58,4 +58,5 @@ Run  MAC_COUNT   Stage      WNS (ps)   TNS      Hold     Overflow    DRC  Cells 
 38   10          sign-off   +19.3      0        +9.1     n/a         0    84,145      metal-only change of 1.3: PASS
 39   10          sign-off   +19.1      0        +7.4     n/a         0    84,131      make release passes: release 1.4
 40   10          sign-off   +17.8      0        +8.0     n/a         0    82,875      release cancel, new layout: PASS
+41   10          sign-off   +17.8      0        +8.0     n/a         0    82,875      make release passes: release 1.5
 ===  ==========  =========  =========  =======  =======  ==========  ===  ==========  ============================
