@@ -20,6 +20,7 @@ include tools/tools.mk
 include tools/resets.mk
 include tools/checks.mk
 include tools/sweep.mk
+include tools/benches.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -590,22 +591,6 @@ gating-%:
 
 control-test:
 	bash tests/control/run.sh 1 2 3 4 5
-
-# The engine's unit testbench over every cut of a run by a release, at
-# MAC_COUNT 10 to 16, and the same on release 1.4's engine, which must fail
-.PHONY: engine-test
-
-engine-test:
-	$(MAKE) --no-print-directory -C tests/engine rerelease
-	bash tests/engine/before.sh
-
-# Releases while running at frame cycles 30 and 33 on a patched copy of the
-# top bench, and the same run on release 1.4's RTL, which must fail
-.PHONY: rearm-test
-
-rearm-test:
-	bash tests/rearm/run.sh
-	bash tests/rearm/run.sh --before
 
 # Every variable and function is defined in one make file only, since make
 # keeps the last definition that it reads.
