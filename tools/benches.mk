@@ -20,7 +20,8 @@ ENGINE_SOURCES := $(addprefix $(BENCHES_ROOT)/,$(shell cat $(BENCHES_ROOT)/tests
 
 engine-test:
 	@mkdir -p $(BENCHES_BUILD)
-	cd $(BENCHES_ROOT) && $(BENCHES_POPPY) --timescale 1ps/1ps $(ENGINE_SOURCES) --top tb_engine \
+	@echo "engine bench: MAC_COUNT 9 to 16, release while running, log $(BENCHES_BUILD)/engine.log"
+	@cd $(BENCHES_ROOT) && $(BENCHES_POPPY) --timescale 1ps/1ps $(ENGINE_SOURCES) --top tb_engine \
 	  -GMAC_FIRST=9 -GMAC_LAST=16 +rerelease +seed=1 +rounds=2 > $(BENCHES_BUILD)/engine.log 2>&1; \
 	status=$$?; \
 	grep -E "^MAC_COUNT [0-9]+$$|dropped|cuts|cancelled|in flight|new-run|not sent|  PASS|  FAIL|not counted|passed" \
